@@ -2,6 +2,9 @@
 # The top's back end reads the routed partition's views (LANE_VIEW_SOURCE = routed), which
 # `make signoff` sets. Every stage after placement times the slow and the fast corner together.
 TOP_BACKEND_THREADS ?= 8
+# The detailed route is most of the top's run time and takes the machine's 14 free cores. The
+# tree and the repairs stay at 8, since the tree came out differently at another count (run 012).
+TOP_ROUTE_THREADS ?= 14
 # Each corner reads the partition's model of that corner: with the slow model at the fast corner,
 # the partition's clock-to-output is too late there and hides hold misses at its ports.
 TOP_BACKEND_RUN = $(TOP_RUN) NUM_CORES=$(TOP_BACKEND_THREADS) CORNERS='slow fast' \
@@ -27,11 +30,19 @@ final-top: $(BUILD)/top/final.odb $(BUILD)/top/final.gds
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(call stamp,flow/top/cts.tcl $(TOP_STAGE_TCL) $(TOP_SDC))
 	$(TOP_BACKEND_RUN) RUN_SCRIPT=flow/top/cts.tcl RUN_LOG_NAME_STEM=4_cts
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call stamp,flow/top/global_route.tcl $(TOP_STAGE_TCL))
+$(TOP_RESULTS)/5_0_grt_routed.odb: $(TOP_RESULTS)/4_cts.odb $(call stamp,flow/top/global_route.tcl $(TOP_STAGE_TCL))
 	$(TOP_BACKEND_RUN) RUN_SCRIPT=flow/top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
+# The global route's repairs, two rounds, each in a session of its own.
+$(TOP_RESULTS)/5_0_grt_repair1.odb: $(TOP_RESULTS)/5_0_grt_routed.odb $(call stamp,flow/top/grt_repair.tcl $(TOP_STAGE_TCL))
+	DPRX_GRT_ROUND=1 $(TOP_BACKEND_RUN) RUN_SCRIPT=flow/top/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair1
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/5_0_grt_repair1.odb $(call stamp,flow/top/grt_repair.tcl $(TOP_STAGE_TCL))
+	DPRX_GRT_ROUND=2 $(TOP_BACKEND_RUN) RUN_SCRIPT=flow/top/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair2
+
 $(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call stamp,flow/top/detail_route.tcl $(TOP_STAGE_TCL))
-	$(TOP_BACKEND_RUN) RUN_SCRIPT=flow/top/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
+	$(TOP_BACKEND_RUN) NUM_CORES=$(TOP_ROUTE_THREADS) RUN_SCRIPT=flow/top/detail_route.tcl \
+	  RUN_LOG_NAME_STEM=5_2_route
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_2_route.odb $(call stamp,flow/top/finish.tcl $(TOP_STAGE_TCL))
 	$(TOP_BACKEND_RUN) RUN_SCRIPT=flow/top/finish.tcl RUN_LOG_NAME_STEM=6_finish

@@ -4,15 +4,8 @@ load_stage 5_1_grt.odb
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# The trunk's double width made jogs on M5 that break the kit's rect-only rule, and the router
-# left 10 such violations, all on the trunk, after five iterations. It keeps double spacing only.
-create_ndr -name clock_trunk_spacing -spacing {M4:M7 *2}
-foreach net [[ord::get_db_block] getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
-    assign_ndr -ndr clock_trunk_spacing -net [$net getName]
-  }
-}
+# The clock nets come without non-default rules from the global route, which takes them off so
+# that the crowded band routes the clock leaves directly (run 014).
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log \
