@@ -184,9 +184,11 @@ foreach entry $lane_pins {
 set lane_top [ord::dbu_to_microns [[[lindex $lane_pins 0 1] getBBox] yMax]]
 set branch_y [expr {$lane_top + 0.6}]
 set side [expr {$channel_width / 2.0 + 1.0}]
-set lanes_net [new_clock_net clk_lanes]
-set west_net [new_clock_net clk_lanes_west]
-set east_net [new_clock_net clk_lanes_east]
+# The nets' names differ from the buffers', since a netlist can't give a net and an instance
+# one name (run 014: Yosys refused the final netlist on clk_lanes_east).
+set lanes_net [new_clock_net clk_lanes_net]
+set west_net [new_clock_net clk_lanes_west_net]
+set east_net [new_clock_net clk_lanes_east_net]
 set middle [expr {([lindex $centres 1] + [lindex $centres 2]) / 2.0}]
 add_clock_buffer clk_lanes_centre BUFx24_ASAP7_75t_L [expr {$middle + $side}] $branch_y $trunk $lanes_net
 add_clock_buffer clk_lanes_west BUFx16f_ASAP7_75t_L \

@@ -11,20 +11,28 @@ set_global_routing_layer_adjustment M2-M7 0.15
 set congestion $::env(REPORTS_DIR)/5_1_grt_congestion.rpt
 estimate_parasitics -global_routing
 
-# The strip's port buffers stay as they are: the strip is one row high and full, and once the
-# repair resized them the legalizer could not place them within 10 um (DPL-0036, run 012).
-set lane_top 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "dprx_lane"} {
-    set lane_top [expr {max($lane_top, [[$inst getBBox] yMax])}]
-  }
-}
+# The strip's buffers between the south pins and the partitions' south pins stay as they are:
+# the strip is 1.6 um high and packed, and once the repair resized them the legalizer could not
+# place them within 10 um (DPL-0036, run 012). Repair buffers that the first round put in the
+# strip stay free, or the second round's repair stops on them (RSZ-3006, run 014).
 set held {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isCore] && [[$inst getBBox] yMax] <= $lane_top} {
-    lappend held [$inst getName]
+  set master [$inst getMaster]
+  if {[$master getName] ne "dprx_lane"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getBBox] yMin] == [$box yMin]} {
+      foreach other [[$iterm getNet] getITerms] {
+        if {[[$other getInst] getMaster] ne $master} {
+          lappend held [[$other getInst] getName]
+        }
+      }
+    }
   }
 }
+set held [lsort -unique $held]
 foreach name $held {
   set_dont_touch $name
 }
