@@ -127,17 +127,16 @@ foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
 
-# The target density lies half of the way from the uniform spread to full. The band that the upright
-# banks needed in the raised floorplan was twice the area of the top's logic, and at a fifth of the
-# way the placer spread the pacer's and the lane receivers' logic until their own paths missed by
-# up to 32 ps at global route. In the 12 um band the logic fills about two thirds of the rows left
-# beside the bank columns, and with a site of padding on either side the placer could not bring
-# the overflow under 0.35, so global placement runs without padding and the legalizer adds it.
-# Without padding the overflow still settled at 0.13, and at 0.154 with the bank registers held,
-# and the placer then diverged, although no 3 um tile of the band was filled beyond 80%, so
-# placement stops at 0.2 and the legalizer spreads the rest.
+# The target density lies 15% of the way from the uniform spread to full. At half of the way the
+# placer packed the band beside the first two bank columns and left its east end nearly empty (a
+# quarter of the east segment's rows filled), and the detailed route found 29,789 violations in its
+# first pass, 57% of them in those two spans, and did not converge (run 014). At 15% the same first
+# pass found 12,066, spread along the band, and the repaired global route ended at +6.6 ps setup
+# and +14.2 ps hold (run 014). With a site of padding on either side the placer could not bring the
+# overflow under 0.35 (run 010), so global placement runs without padding and stops at an overflow
+# of 0.2, and the legalizer adds the padding and spreads the rest.
 set uniform [gpl::get_global_placement_uniform_density]
-set density [expr {$uniform + 0.5 * (1.0 - $uniform)}]
+set density [expr {$uniform + 0.15 * (1.0 - $uniform)}]
 global_placement -timing_driven -routability_driven -density $density -overflow 0.2
 
 foreach {group region} $fences {
