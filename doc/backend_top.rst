@@ -12,7 +12,8 @@ partition views of its corner, and saves its database in ``build/top/results/asa
 Target              Script                               Result
 ==================  ===================================  ============================================
 ``cts-top``         ``flow/top/cts.tcl``                 ``4_cts.odb``: tree, balance, banks, repair
-``grt-top``         ``flow/top/global_route.tcl``        ``5_1_grt.odb``: global route and repair
+``grt-top``         ``flow/top/global_route.tcl``,       ``5_0_grt_routed.odb``: global route;
+                    ``flow/top/grt_repair.tcl``          ``5_1_grt.odb``: two repair rounds
 ``route-top``       ``flow/top/detail_route.tcl``        ``5_2_route.odb``: detailed route
 ``finish-top``      ``flow/top/finish.tcl``              ``6_final.odb``, DEF, netlist, SPEF, pictures
 ``final-top``       flow's KLayout stream-out            ``build/top/final.odb``, ``final.gds``
@@ -20,7 +21,8 @@ Target              Script                               Result
                     ``flow/common/handoff_sdc.tcl``      :doc:`integration`
 ==================  ===================================  ============================================
 
-The stages run on a fixed thread count (``TOP_BACKEND_THREADS``, 8). ``make signoff`` builds the
+The stages run on a fixed thread count (``TOP_BACKEND_THREADS``, 8), the detailed route on 14
+(``TOP_ROUTE_THREADS``). ``make signoff`` builds the
 partition, its hand-off views and its sign-off run first, then the top on those views.
 
 Clock tree
@@ -110,8 +112,9 @@ Hold margin
    extraction left two scan inputs 1.6 ps short of hold at sign-off (run 008). With 20 ps the repair
    took 1,900 hold buffers into the full band, and legalizing them cost 225 ps of setup. Even at 15 ps
    the legalized hold buffers push cells on the MSA to pacer paths apart, so the tree stage ends with
-   repair_design and a second setup repair. The repair on the global route's parasitics keeps the same
-   15 ps, which covers that estimate's error too. The partition keeps 20 ps at both stages (see
+   repair_design and a second setup repair. The repair on the global route's parasitics keeps 20 ps,
+   to cover that estimate's error against extraction (run 014: +14.2 ps on the global route, +11.1 ps
+   at sign-off on the first detailed-route pass). The partition keeps 20 ps at both stages (see
    :doc:`backend_lane`).
 
 Routing
@@ -119,14 +122,29 @@ Routing
 
 Signals route on M2 to M7 and the clock on M4 to M7, with a flat derating of 0.15 and 60 congestion
 iterations. On the bank-column floorplan a derating of 0.25 overflowed by 2,906 at the columns, where
-only M6 runs east-west, and 0.15 with 30 iterations left 26 overflowing tracks (run 010). The detailed router routes the trunk at default width
-with double spacing, because its double width made jogs on M5 that break the kit's rect-only rule.
-Each corner reads the partition's timing model of that corner. Over a partition the top has only the free M6 tracks and
-M7, since the abstract holds M1 to M4 and the floorplan reserves M5. The global route is kept without repair
-and goes straight to the detailed route. On this floorplan the clock nets are routed around the
-columns, the top's registers then arrive between 215 and 810 ps at SS, and the repairs on the global
-route's parasitics stalled at -331 ps (run 010) and -321 ps (run 012), after which the legalizer failed
-on the strip's port buffers. The routed database's ECO stage repairs on extracted parasitics. Fill, the final database,
+only M6 runs east-west, and 0.15 with 30 iterations left 26 overflowing tracks (run 010). Each corner
+reads the partition's timing model of that corner. Over a partition the top has only the free M6
+tracks and M7, since the abstract holds M1 to M4 and the floorplan reserves M5.
+
+Routed by congestion alone, the band's clock leaves were taken 300 to 500 um round the bank columns
+and the top's registers arrived between 215 and 810 ps at SS (runs 010 and 012). The global router now
+weighs each net's resistance (``-resistance_aware``) and gives the 30% of nets with the least slack
+their way first, and the tree's clock nets lose their non-default rules before it runs: the longest
+clock detour is 114 um and the registers arrive between 166 and 420 ps, as at the tree (run 014).
+The trunk so routes at default width and spacing, not at the double width of the plan; with the
+rules kept, the resistance-aware route converged too, in 31 minutes against 15.
+
+The global route is saved before repair, and the repairs run in two sessions of their own
+(``grt_repair.tcl``): slew, setup and hold with 20 ps of margin, then slew and setup again on the new
+route. The buffers between the south pins and the partitions' south pins are held, since the strip
+is narrow and, once resized, they could not be legalized within 10 um (DPL-0036, run 012). Run in the
+global route's own session, the first round's incremental route took the clock round the columns
+again and the second stopped on GRT-0228; in sessions of their own the rounds end at -6.6 ps setup
+and +14.2 ps hold (run 014).
+
+The detailed route has not converged on this floorplan. On the placement packed east of the first two
+columns it stood at 20,201 violations after three passes; with the placement spread over the band the
+first pass found 12,066 against 29,789 (run 014). Fill, the final database,
 extraction and the GDS follow the partition's finish stage. The GDS merges the partition's GDS from the
 hand-off views.
 

@@ -209,7 +209,7 @@ stay open until the runs and tests that cover them have passed on the revised fl
        such a footprint. The die_area_um2 goals (32,800 and 5,950 um2) join the limits.
      - floorplan check (outline, aspect, utilization); sign-off die_area_um2 goals at both levels;
        run 010
-     - open: the floorplan check passes on the placed top and the partition's sign-off run reads 5,907 um2 (runs 009 and 010); no top sign-off run has read the die area, since the top is not routed
+     - closed: the floorplan check passes at both levels (run 010), the partition's sign-off run reads 5,907 um2 (run 009) and the top's reads 32,766 um2, within their goals (run 014)
    * - F2
      - With the banks spread along the die, the far read crosses about 150 um of wire and the write
        data fans out over 230 um, on a path that had only +20 ps with the banks grouped. Registering it
@@ -221,7 +221,7 @@ stay open until the runs and tests that cover them have passed on the revised fl
        entries, so one entry still leaves every cycle.
      - top bench runs ``ready`` (stall and full rate) and ``saturate``, case ``overflow``; top
        placement timing on the bank paths; run 010
-     - open: the top bench passes with the full_rate case (800 entries in 800 cycles) and the FIFO, stall, overflow and saturating runs; the top is not routed, so the bank paths have no routed timing (run 010)
+     - open: the top bench passes with the full_rate case (800 entries in 800 cycles) and the FIFO, stall, overflow and saturating runs; on the top's first detailed-route pass the worst setup endpoints are the pacer's comparators, not the bank paths, but that route is not converged (run 014)
    * - F3
      - Unturned (R0), a bank's read data pins lie in its lowest 9 um, 15 to 24 um below the band and
        beside a partition, and bank 2's pins face away from the output stage.
@@ -229,7 +229,7 @@ stay open until the runs and tests that cover them have passed on the revised fl
      - The banks are flipped north-south, R180 west of the pixel port and MX east of it, so the read
        pins are in the band and every bank's pins face the output stage.
      - floorplan check (bank orientation and facing); top routing; run 010
-     - open: the floorplan check holds each bank's orientation and facing on the placed top (run 010); the top's global route converges, but its clock nets are routed around the bank columns and its detailed route had not converged when stopped (run 012)
+     - open: the floorplan check holds each bank's orientation and facing on the placed top (run 010); the global route now keeps the clock in the band and converges (run 014), but the detailed route does not converge in the band (20,201 violations after three passes, run 014)
    * - F4
      - The east column fills the northeast corner where the clock root stood, and each midpoint
        between two partition pins falls on a bank column. A branch buffer moved 6.8 um to stand beside
@@ -239,4 +239,4 @@ stay open until the runs and tests that cover them have passed on the revised fl
        corner. The partitions get a tree of three buffers beside the columns, and trim buffers match
        the arms (:doc:`backend_top`).
      - flat timing check, skew at SS and FF; sign-off clocks; run 010
-     - open: flat timing has not run, since the top is not routed; after the tree the top's core_clk sinks arrive at 181.8 to 419.5 ps, and on the global route at 214.6 to 810.4 ps, because the clock nets are routed around the bank columns (run 012)
+     - open: on the top's first detailed-route pass, flat timing puts every core_clk flop of both levels at 379.5 to 433.6 ps with 54.1 ps of skew at SS and 222.0 to 255.8 ps with 33.9 ps at FF, and sign-off's clocks check passes (run 014); the flat check fails at SS on setup alone, and the route is not converged

@@ -6,24 +6,25 @@ slow corner with the func SDC, OCV derates and uncertainty. Before the clock tre
 and hold is then not meaningful. Area is the standard-cell area without taps and macros. Records of the
 runs that decided something are beside this file.
 
-=====  =========  ====================  ========  ========  ========  ==========  =====  ==========  ======================
-Run    Level      Stage reached         WNS (ps)  TNS (ps)  Hold      Overflow    DRC    Area (um2)  Record
-=====  =========  ====================  ========  ========  ========  ==========  =====  ==========  ======================
-001    dprx_lane  synthesis             +199.1    0         -14.0     n/a         n/a    2,343.1     :doc:`001_first_synthesis`
-001    dprx       synthesis             +143.0    0         -14.0     n/a         n/a    1,191.5     :doc:`001_first_synthesis`
-002    dprx_lane  detailed placement    +51.3     0         ideal     0           n/a    2,413.7     :doc:`002_lane_placement`
-003    dprx       detailed placement    +43.8     0         ideal     12,463      n/a    1,330.9     :doc:`003_top_placement`
-004    dprx_lane  detailed placement    +76.1     0         ideal     0           n/a    2,417.3     :doc:`004_ci_build`
-004    dprx       detailed placement    +20.0     0         ideal     12,688      n/a    1,345.0     :doc:`004_ci_build`
-005    dprx       placement trials      +47.6     0         ideal     2           n/a    n/a         :doc:`005_top_route_trials`
-006    dprx       detailed placement    +12.7     0         ideal     0           n/a    n/a         :doc:`006_top_route`
-007    dprx_lane  sign-off               +56.8     0         +6.9      0           0      2,712.5     :doc:`007_lane_signoff`
-008    dprx       sign-off               +6.4      0         -1.6      0           0      1,572       :doc:`008_top_signoff`
-009    dprx_lane  sign-off               +12.8     0         +13.9     0           0      2,866.9     :doc:`009_lane_signoff`
-010    dprx       global route (stop)    -798.2    -47,615   -339.6    0           n/a    n/a         :doc:`010_top_columns`
-011    dprx_lane  ECO sign-off           +84.8     0         +14.1     n/a         0      2,866.9     :doc:`011_lane_kit_update`
-012    dprx       global route           -1,259.5  -71,304   -340.8    0           n/a    n/a         :doc:`012_top_route`
-013    dprx_lane  release sign-off       +12.8     0         +13.9     0           0      2,866.9     :doc:`013_release`
-013    dprx_lane  ECO release sign-off   +84.8     0         +14.1     n/a         0      2,866.9     :doc:`013_release`
-013    dprx       release (not routed)   n/a       n/a       n/a       n/a         n/a    n/a         :doc:`013_release`
-=====  =========  ====================  ========  ========  ========  ==========  =====  ==========  ======================
+=====  =========  ====================  ========  ========  ========  ==========  =======  ==========  ======================
+Run    Level      Stage reached         WNS (ps)  TNS (ps)  Hold      Overflow    DRC      Area (um2)  Record
+=====  =========  ====================  ========  ========  ========  ==========  =======  ==========  ======================
+001    dprx_lane  synthesis             +199.1    0         -14.0     n/a         n/a      2,343.1     :doc:`001_first_synthesis`
+001    dprx       synthesis             +143.0    0         -14.0     n/a         n/a      1,191.5     :doc:`001_first_synthesis`
+002    dprx_lane  detailed placement    +51.3     0         ideal     0           n/a      2,413.7     :doc:`002_lane_placement`
+003    dprx       detailed placement    +43.8     0         ideal     12,463      n/a      1,330.9     :doc:`003_top_placement`
+004    dprx_lane  detailed placement    +76.1     0         ideal     0           n/a      2,417.3     :doc:`004_ci_build`
+004    dprx       detailed placement    +20.0     0         ideal     12,688      n/a      1,345.0     :doc:`004_ci_build`
+005    dprx       placement trials      +47.6     0         ideal     2           n/a      n/a         :doc:`005_top_route_trials`
+006    dprx       detailed placement    +12.7     0         ideal     0           n/a      n/a         :doc:`006_top_route`
+007    dprx_lane  sign-off               +56.8     0         +6.9      0           0        2,712.5     :doc:`007_lane_signoff`
+008    dprx       sign-off               +6.4      0         -1.6      0           0        1,572       :doc:`008_top_signoff`
+009    dprx_lane  sign-off               +12.8     0         +13.9     0           0        2,866.9     :doc:`009_lane_signoff`
+010    dprx       global route (stop)    -798.2    -47,615   -339.6    0           n/a      n/a         :doc:`010_top_columns`
+011    dprx_lane  ECO sign-off           +84.8     0         +14.1     n/a         0        2,866.9     :doc:`011_lane_kit_update`
+012    dprx       global route           -1,259.5  -71,304   -340.8    0           n/a      n/a         :doc:`012_top_route`
+013    dprx_lane  release sign-off       +12.8     0         +13.9     0           0        2,866.9     :doc:`013_release`
+013    dprx_lane  ECO release sign-off   +84.8     0         +14.1     n/a         0        2,866.9     :doc:`013_release`
+013    dprx       release (not routed)   n/a       n/a       n/a       n/a         n/a      n/a         :doc:`013_release`
+014    dprx       first route pass      -178.5    -2,197    +11.1     0           29,512   2,070       :doc:`014_top_clock_route`
+=====  =========  ====================  ========  ========  ========  ==========  =======  ==========  ======================
