@@ -210,4 +210,24 @@ violations between x 80 and 110 um              9,377          3,161
 ==============================================  =============  =============
 
 The placement script takes the 15% target (commit 17aa7a1). A whole detailed route of the trial was
-started on 10 threads in the last hour of the session; what it reached is below.
+started on 10 threads in the last hour of the session. Unlike the packed placement's, its violations
+kept falling, and it was still running when this record was written::
+
+   [INFO DRT-0199]   Number of violations = 12066.
+   [INFO DRT-0199]   Number of violations = 4451.
+   [INFO DRT-0199]   Number of violations = 3753.
+   [INFO DRT-0199]   Number of violations = 1876.
+   [INFO DRT-0199]   Number of violations = 1486.
+
+The sixth pass was under way at 1,471 when the session's results were written. Its passes took 6 to 14 minutes. No sign-off run has read this route, and make has not built it:
+the next run is ``make LANE_VIEW_SOURCE=routed final-top`` from commit 17aa7a1 or later, then the top's
+whole sign-off run, flat timing, the what-if and the ECO under the kit update.
+
+Not checked
+-----------
+
+- Whether the spread placement's route reaches zero violations, and its timing, IR drop and slew after
+  extraction. The sign-off figures above are the packed placement's first pass.
+- The top's IR drop (VSS 3.45% at bank 3 in the east column) was not worked on.
+- The global route without the 30% of critical nets came out 67 ps better before repair; the two were
+  not compared after repair.

@@ -10,8 +10,10 @@ configuration, error counters and the MSA.
 ![the routed top's clock on the 3:1 outline: four partitions along the south edge, the band above them with the clock leaves and buffers, and the four pixel FIFO banks in the three channels and the east column](runs/img/014_top_route_clock.png)
 
 **Status: the partition is signed off on the 3:1 outline (SIGNOFF PASS, run 009), and its ECO under the
-kit update too (run 011). The top is not signed off: its detailed route does not converge in the band.
-Its global route now keeps the clock in the band, and after two repair rounds it ends at -6.6 ps setup
+kit update too (run 011). The top is not signed off: its detailed route has not been completed. On the
+placement packed east of the first two bank columns it did not converge, and on the placement spread
+over the band, now committed, its violations were still falling (1,486 after five passes) when the
+session ended. Its global route now keeps the clock in the band, and after two repair rounds it ends at -6.6 ps setup
 and +14.2 ps hold (run 014). A detailed route held to its first pass (29,512 routing violations) was
 taken to a sign-off run: the logic, crossing, gate-level, placement, macro, grid, power, clock and
 constraint checks pass on it, insertion and skew over every core_clk flop of both levels are within
@@ -89,7 +91,8 @@ Open, each listed in signoff/pending with its figure:
   densest. The sign-off run on the first pass's route misses setup by 178.5 ps, IR drop (VSS 3.45% and
   VDD 2.07% against 1.4%) and the slew limit on 58 pins, and DRC, LVS and a whole or release run of the
   top are not run. A placement spread over the whole band (commit 17aa7a1) cut the first pass's
-  violations from 29,789 to 12,066 in a trial, whose whole route is not yet converged (run 014).
+  violations from 29,789 to 12,066 in a trial, and its route's violations kept falling (1,486 after five
+  passes) but it had not finished in the session, so no sign-off run has read it (run 014).
 - With Mvid rounded down at 4K24 on HBR3 the pacer falls behind about 1.5 cycles a line; a whole frame
   would overflow the FIFO near line 2,000. The test passes over the six lines the bench runs, and the
   pacer is not changed.
