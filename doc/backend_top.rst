@@ -145,7 +145,7 @@ and +14.2 ps hold (run 014).
 The detailed route has not converged on this floorplan. On the placement packed east of the first two
 columns it stood at 20,201 violations after three passes; with the placement spread over the band the
 first pass found 12,066 against 29,789, and a whole route of that trial fell to 1,486 after five
-passes before the session ended (run 014). Fill, the final database,
+passes, when it was stopped (run 014). Fill, the final database,
 extraction and the GDS follow the partition's finish stage. The GDS merges the partition's GDS from the
 hand-off views.
 

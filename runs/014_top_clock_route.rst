@@ -116,7 +116,7 @@ partitions. With the wires now kept in the band, its M2 to M4 carry them::
    eolKeepOut           0   2370      0   1471      0   3107      0    537      0    319      0     30
 
 Each iteration took 11 to 15 minutes, and the third was slower. At about 1,000 fewer a pass the route
-would not have converged inside the session, and it was stopped in its fourth iteration (18,560 at
+would not have converged within hours, and it was stopped in its fourth iteration (18,560 at
 70%). The global route derates M2 to M7 by 0.15 alike, while the partition, whose route converged in
 four iterations, derates M2 by 0.6 and M3 by 0.45; the global route so counts on M2 and M3 tracks
 that the band's pin access takes. A global route with the partition's derating (same tree,
@@ -210,8 +210,8 @@ violations between x 80 and 110 um              9,377          3,161
 ==============================================  =============  =============
 
 The placement script takes the 15% target (commit 17aa7a1). A whole detailed route of the trial was
-started on 10 threads in the last hour of the session. Unlike the packed placement's, its violations
-kept falling, and it was still running when this record was written::
+started on 10 threads and stopped in its sixth pass, for want of time. Unlike the packed placement's,
+its violations kept falling::
 
    [INFO DRT-0199]   Number of violations = 12066.
    [INFO DRT-0199]   Number of violations = 4451.
@@ -219,8 +219,8 @@ kept falling, and it was still running when this record was written::
    [INFO DRT-0199]   Number of violations = 1876.
    [INFO DRT-0199]   Number of violations = 1486.
 
-The sixth pass was under way at 1,471 when the session's results were written. Its passes took 6 to 14 minutes. No sign-off run has read this route, and make has not built it:
-the next run is ``make LANE_VIEW_SOURCE=routed final-top`` from commit 17aa7a1 or later, then the top's
+The sixth pass stood at 1,471 (at 70%) when it was stopped. Its passes took 6 to 14 minutes. No
+sign-off run has read this route, and make has not built it: the next run is ``make LANE_VIEW_SOURCE=routed final-top`` from commit 17aa7a1 or later, then the top's
 whole sign-off run, flat timing, the what-if and the ECO under the kit update.
 
 Not checked

@@ -12,9 +12,9 @@ configuration, error counters and the MSA.
 **Status: the partition is signed off on the 3:1 outline (SIGNOFF PASS, run 009), and its ECO under the
 kit update too (run 011). The top is not signed off: its detailed route has not been completed. On the
 placement packed east of the first two bank columns it did not converge, and on the placement spread
-over the band, now committed, its violations were still falling (1,486 after five passes) when the
-session ended. Its global route now keeps the clock in the band, and after two repair rounds it ends at -6.6 ps setup
-and +14.2 ps hold (run 014). A detailed route held to its first pass (29,512 routing violations) was
+over the band, now committed, its violations were still falling (1,486 after five passes) when it
+was stopped. Its global route now keeps the clock in the band, and after two repair rounds it ends at
+-6.6 ps setup and +14.2 ps hold (run 014). A detailed route held to its first pass (29,512 routing violations) was
 taken to a sign-off run: the logic, crossing, gate-level, placement, macro, grid, power, clock and
 constraint checks pass on it, insertion and skew over every core_clk flop of both levels are within
 their limits (379.5 to 433.6 ps, 54.1 ps at SS), and it misses setup by 178.5 ps, IR drop (3.45%
@@ -92,7 +92,7 @@ Open, each listed in signoff/pending with its figure:
   VDD 2.07% against 1.4%) and the slew limit on 58 pins, and DRC, LVS and a whole or release run of the
   top are not run. A placement spread over the whole band (commit 17aa7a1) cut the first pass's
   violations from 29,789 to 12,066 in a trial, and its route's violations kept falling (1,486 after five
-  passes) but it had not finished in the session, so no sign-off run has read it (run 014).
+  passes) but it was stopped unfinished, so no sign-off run has read it (run 014).
 - With Mvid rounded down at 4K24 on HBR3 the pacer falls behind about 1.5 cycles a line; a whole frame
   would overflow the FIFO near line 2,000. The test passes over the six lines the bench runs, and the
   pacer is not changed.
