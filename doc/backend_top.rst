@@ -148,7 +148,11 @@ columns it stood at 20,201 violations after three passes (run 014). On the place
 band it fell from 12,798 to 1,090 in seven passes and was stopped, most of those left lying in 20 um
 of the band just east of the first bank column, whose rows were 82% full (run 015). With that span
 held to 52% it routed clean, and the route fell from 14,233 to 2,566 in six passes, now with eight in
-ten beside the third bank column, whose rows were 88.5% full (run 016). Fill, the final database,
+ten beside the third bank column, whose rows were 88.5% full (run 016). With every bank block held at
+45% (run 017) it fell from 11,167 to 805 in four passes and then by about 2% a pass to 535 after
+ten, every violation now over the third bank column in the band, where 433 nets cross a column that
+has only M6 for wires running east-west. The route stage therefore stops after eight passes, and
+sign-off reports what is left. Fill, the final database,
 extraction and the GDS follow the partition's finish stage. The GDS merges the partition's GDS from the
 hand-off views.
 

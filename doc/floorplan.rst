@@ -275,8 +275,20 @@ Bank registers
    cells.
 
    The registers of banks 0 and 1 start one site east of their column, and those of banks 2 and 3 end
-   one site west of it. Each register is given its own width over 0.6, in whole sites, and the
-   registers fill a block of all 45 band rows in name order, so that block is filled to 60%.
+   one site west of it. Each register is given its own width over 0.45, in whole sites, and the
+   registers fill a block of all 45 band rows in name order, so that block is filled to 45%.
+
+   Held at 60%, the blocks of banks 1 and 2 drew the unpacker and the pixel FIFO's logic in beside
+   them, and with the tree's buffers and the scan inputs' hold buffers their rows ended 82% and
+   88.5% full after the repairs, where the detailed route stalled (run 016). In the blocks of banks 1
+   to 3, decap and filler cells that stand only while global placement runs now take the rows to
+   60%, near the placer's target, so that it keeps other logic out; they are removed before
+   legalization. Bank 0's block lies in the span below, whose blockage does the same. Partial
+   blockages cannot serve here, since the placer counts each one against the register fence's area,
+   and three more overfilled that fence (``[ERROR GPL-0301] Utilization 137.148 % exceeds 100%``).
+   With the stand-in cells filling the blocks to full, the blocks stood over the placer's target for
+   good and it diverged at an overflow of 0.39 (GPL-0305). After the repairs the blocks of banks 1
+   and 2 are 58% and 81% full (run 017).
 
 Span east of the first bank column
    The MSA parser and the pacer are drawn west toward the register file and pile up against the first

@@ -299,10 +299,16 @@ utl::info FLW 982 "[llength $signal_nets] signal nets routed again from their gu
 # DRT-1231 (a pin without an access point) can still stop the router. The wires of the nets
 # that it names are destroyed and the route is run again. The error itself carries only the
 # message number, so the pins are read from the router's output.
+# The top's route runs at its route stage's pass limit and thread count (DPRX_ECO_ROUTE_PASSES,
+# DPRX_ECO_ROUTE_THREADS); the partition's at 64 passes and the stage's threads.
 set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
+set route_passes [expr {[env_var_exists_and_non_empty DPRX_ECO_ROUTE_PASSES] ? $::env(DPRX_ECO_ROUTE_PASSES) : 64}]
+if {[env_var_exists_and_non_empty DPRX_ECO_ROUTE_THREADS]} {
+  set_thread_count $::env(DPRX_ECO_ROUTE_THREADS)
+}
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 \
+  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $route_passes \
     -drc_report_iter_step 5 -verbose 1} message]
   set output [utl::teeStringEnd]
   if {!$failed} {

@@ -61,6 +61,7 @@ $(BUILD)/top/final.gds: $(TOP_RESULTS)/6_final.gds
 # ECO of the routed top
 # The top's ECO reads the ECO'd partition's hand-off views, and its GDS merges the ECO'd
 # partition. Its start is the top built on the routed partition (LANE_VIEW_SOURCE = routed).
+# Its route takes the route stage's pass limit and thread count.
 TOP_ECO_RESULTS := $(BUILD)/top/results/asap7/dprx/$(ECO_VARIANT)
 
 eco-top: $(BUILD)/top/$(ECO_VARIANT).odb $(BUILD)/top/$(ECO_VARIANT).gds
@@ -69,6 +70,7 @@ $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb $(ECO_PLATFORM).done 
     $(call stamp,flow/common/eco.tcl $(TOP_STAGE_TCL) $(TOP_SDC))
 	$(ECO_ENV) $(call eco_spef_env,$(BUILD)/signoff/dprx/parasitics) DPRX_LEVEL=top \
 	  DPRX_ECO_START=$(abspath $(TOP_RESULTS))/6_final.odb \
+	  DPRX_ECO_ROUTE_PASSES=8 DPRX_ECO_ROUTE_THREADS=$(TOP_ROUTE_THREADS) \
 	  $(TOP_BACKEND_RUN) LANE_VIEWS=$(abspath $(LANE_ECO_HANDOFF)) $(ECO_FLOW_ARGS) \
 	  RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
 

@@ -73,7 +73,7 @@ set fences [concat \
 # bank registers
 # Each bank's write and read registers are set out in the band beside the column's pin gap
 # before global placement and held there while it runs, since fences of that size stalled the
-# placer. Their rows are filled to 60%, and the legalizer settles them afterwards.
+# placer. Their rows are filled to 45%, and the legalizer settles them afterwards.
 set band_rows {}
 foreach row [$block getRows] {
   if {[[$row getBBox] yMin] >= $lane_top} {
@@ -83,6 +83,41 @@ foreach row [$block getRows] {
 set band_rows [lsort -integer -index 0 [lmap {y orient} $band_rows { list $y $orient }]]
 set site [[[lindex [$block getRows] 0] getSite] getWidth]
 set held {}
+# Held at 60%, the blocks of banks 1 and 2 drew the unpacker and the pixel FIFO's logic in
+# beside them, and with the tree and the hold buffers their rows ended 82% and 88.5% full,
+# where the detailed route stalled (run 016). Each is now held at 45%, and in the blocks of
+# banks 1 to 3 cells that stand only while global placement runs take the rows to 60%, near
+# the placer's target, so that it keeps other logic out. Bank 0's block lies in the span
+# below, whose blockage does the same. A partial blockage cannot serve here: the placer
+# counts every one against the register fence's area, and three more overfilled it
+# (GPL-0301, 137%). Filled to full, the blocks stood over the target for good, and the
+# placer diverged at an overflow of 0.39 (GPL-0305).
+set bank_fill 0.45
+set block_fill 0.60
+set stand_ins {}
+set stand_in_masters {}
+foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  lappend stand_in_masters [[ord::get_db] findMaster ${name}_ASAP7_75t_R]
+}
+# fills a share of the free stretch x0 to x1 in steps of 22 sites
+proc stand_in {x0 x1 y orient} {
+  global block stand_ins stand_in_masters bank_fill block_fill site
+  set share [expr {($block_fill - $bank_fill) / (1.0 - $bank_fill)}]
+  for {set x $x0} {$x < $x1} {set x $next} {
+    set next [expr {min($x1, $x + 22 * $site)}]
+    set end [expr {$x + int(round($share * ($next - $x) / double($site))) * $site}]
+    foreach master $stand_in_masters {
+      while {$x + [$master getWidth] <= $end} {
+        set inst [odb::dbInst_create $block $master stand_in_[llength $stand_ins]]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend stand_ins $inst
+        set x [expr {$x + [$master getWidth]}]
+      }
+    }
+  }
+}
 for {set bank 0} {$bank < 4} {incr bank} {
   set cells {}
   set width 0
@@ -92,7 +127,7 @@ for {set bank 0} {$bank < 4} {incr bank} {
       incr width [[$inst getMaster] getWidth]
     }
   }
-  set span [expr {int(ceil($width / $fill / [llength $band_rows] / double($site))) * $site}]
+  set span [expr {int(ceil($width / $bank_fill / [llength $band_rows] / double($site))) * $site}]
   set west [ord::microns_to_dbu [expr {$top_margin_x + ($bank + 1) * ($lane_width + $channel_width) - $channel_width}]]
   set west [expr {$west / $site * $site}]
   set east [expr {$west + [ord::microns_to_dbu $channel_width]}]
@@ -101,8 +136,9 @@ for {set bank 0} {$bank < 4} {incr bank} {
   set x $start
   foreach entry [lsort -dictionary -index 0 $cells] {
     set inst [lindex $entry 1]
-    set step [expr {int(ceil([[$inst getMaster] getWidth] / $fill / double($site))) * $site}]
+    set step [expr {int(ceil([[$inst getMaster] getWidth] / $bank_fill / double($site))) * $site}]
     if {$x + $step > $start + $span} {
+      if {$bank > 0} { stand_in $x [expr {$start + $span}] {*}[lindex $band_rows $row] }
       set x $start
       set row [expr {($row + 1) % [llength $band_rows]}]
     }
@@ -111,9 +147,17 @@ for {set bank 0} {$bank < 4} {incr bank} {
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
     lappend held $inst
+    if {$bank > 0} { stand_in [expr {$x + [[$inst getMaster] getWidth]}] [expr {$x + $step}] $y $orient }
     set x [expr {$x + $step}]
   }
+  if {$bank > 0} {
+    stand_in $x [expr {$start + $span}] {*}[lindex $band_rows $row]
+    for {set r [expr {$row + 1}]} {$r < [llength $band_rows]} {incr r} {
+      stand_in $start [expr {$start + $span}] {*}[lindex $band_rows $r]
+    }
+  }
 }
+puts "bank blocks: [llength $stand_ins] stand-in cells, [format %.1f [expr {[tcl::mathop::+ 0 {*}[lmap i $stand_ins {expr {[[$i getMaster] getWidth] * [[$i getMaster] getHeight]}}]] / 1e6}]] um2"
 
 # The global placer counts every placement blockage against a fence's own area, and the
 # detailed placer fails on fences. The channel blockages cover no rows, so they are lifted
@@ -151,6 +195,9 @@ set uniform [gpl::get_global_placement_uniform_density]
 set density [expr {$uniform + 0.15 * (1.0 - $uniform)}]
 global_placement -timing_driven -routability_driven -density $density -overflow 0.2
 
+foreach inst $stand_ins {
+  odb::dbInst_destroy $inst
+}
 foreach blockage [$block getBlockages] {
   if {[$blockage getMaxDensity] > 0} {
     odb::dbBlockage_destroy $blockage
