@@ -156,7 +156,12 @@ A2O1A1O1I      AO21x1 into AOI21x1
 
 Where the kit has no AO or OA cell of the same shape, the replacement avoids the xp cells that the
 flow's own dont-use list bars. The stage stops with an error on a banned master that it has no rule
-for.
+for. AOI and OAI cells are rebuilt before the SLVT rule applies: the top holds SLVT AOI221x1 cells,
+banned for their inputs, which have no allowed twin of another Vt (``FLW-0971``, run 017).
+
+The top's route runs at the route stage's limit of nine passes and its thread count
+(``DPRX_ECO_ROUTE_PASSES``, ``DPRX_ECO_ROUTE_THREADS``), since its own route does not converge; the
+partition's runs at 64 passes.
 
 Change share
 ------------
@@ -272,3 +277,26 @@ The flow's slack is from the stage's own extraction with the updated rules. ``si
 signoff/dprx_lane_eco.toml`` gave SIGNOFF PASS on the ECO (run 011), with +84.8 ps of setup at SS and
 +14.1 ps of hold at FF in the worst mode, and ``make handoff-eco-lane KIT_UPDATE=1`` built the views
 that the top's ECO reads.
+
+Kit update ECO of the top
+-------------------------
+
+Run 017 ran ``make eco-top KIT_UPDATE=1`` on the top's route of that run, which stopped after nine
+passes with 537 violations, on the ECO'd partition's views. Extracted with the updated rules, that
+route reads -88.0 ps of setup at SS before the ECO, against -59.8 ps at sign-off on the stock kit.
+
+==================================  ==================  ==================
+Figure                              Start (run 017)     ECO (run 017)
+==================================  ==================  ==================
+setup, slow corner (flow)           -88.0 ps            -3.3 ps
+hold, fast corner (flow)            +15.7 ps            +15.6 ps
+standard cells                      13,855              13,860
+changed (added, resized, moved)                         31 (5, 26, 0), 0.22%
+banned instances                    5                   0
+router violations                   537                 398
+==================================  ==================  ==================
+
+The five AOI221x1 (four SLVT, one RVT) became AO221x1 and an inverter each, and 21 cells took a faster
+Vt for setup. The route from the guides fell from 11,017 violations to 398 in nine passes, all over
+the third bank column as in the route stage, and the stage stopped on them (``FLW-0981``) after
+writing its database, from which ``make eco-top`` streamed the GDS.

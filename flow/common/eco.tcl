@@ -206,11 +206,12 @@ foreach inst [$block getInsts] {
   if {[regexp {^ICGx(\d.*)$} $base -> drive]} {
     set size [expr {$drive eq "1" ? "2" : $drive}]
     set new [swap_to $inst [list ICGx${size}_ASAP7_75t_L ICGx${size}_ASAP7_75t_R ICGx${size}_ASAP7_75t_$vt]]
-  } elseif {$vt eq "SL"} {
-    set new [swap_to $inst [list ${base}_ASAP7_75t_L ${base}_ASAP7_75t_R]]
   } elseif {[regexp {^((?:AOI|OAI)\d+|A2O1A1O1I)(x|$)} $base -> function] && [dict exists $recipes $function]} {
+    # before the SLVT rule: an SLVT AOI221x1 of the top has no allowed twin of another Vt
     rebuild $inst [dict get $recipes $function] $vt
     set new [lmap step [dict get $recipes $function] { lindex $step 0 }]
+  } elseif {$vt eq "SL"} {
+    set new [swap_to $inst [list ${base}_ASAP7_75t_L ${base}_ASAP7_75t_R]]
   } else {
     utl::error FLW 974 "no replacement is known for banned $master"
   }
