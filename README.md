@@ -21,7 +21,8 @@ IR (VDD and VSS within 1.4%, estimates), and leaves routing, DRC (77 shapes), LV
 corners. Insertion and skew over every core_clk flop of both levels are within their limits (386.1 to
 436.2 ps, 50.1 ps at SS). The top's ECO under the kit update replaces its five banned AOI221x1, changes
 31 cells (0.22%) and takes setup at SS from -88.0 to -3.3 ps under the updated capacitance, but its
-route, held to the same nine passes, leaves 398 violations over the same column. This is release 1.0 (tag v1.0); the top's figures below
+route, held to the same nine passes, leaves 398 violations over the same column. This is release 1.0
+(tag v1.0); the top's figures below
 are from run 017 (commit 5cbbbec's scripts, built by make), and the design is not signed off.**
 
 | Target | Specification | Measured | Run, commit | State |
@@ -38,7 +39,7 @@ are from run 017 (commit 5cbbbec's scripts, built by make), and the design is no
 | SLVT share per level | 32% or less | 0% partition (routed) | 009 | met at the partition |
 | Static IR drop per rail | 0.6% partition, 1.4% top | 0.38% partition; top VDD 1.15%, VSS 1.12% (sign-off) | 009, 017; 5cbbbec | estimate; met at both levels |
 | Coverage, lines and branches | 90% | partition 100% / 99.6%; top 99.1% / 98.6% (sign-off) | 009, 017 | met |
-| DRC, LVS | no class beyond a stock block's | partition clean (DRC on 36 of 63 windows, as the command samples); top 77 DRC shapes over 9 rules and 3 shorts, over the third bank column and at three bank M7 straps' ends | 009, 017; 5cbbbec | partition met, top missed |
+| DRC, LVS | no class beyond a stock block's | partition clean (DRC on 36 of 63 windows, as the command samples); top 77 DRC shapes over 9 rules and 3 shorts, over the third bank column and at the end of a bank's M7 strap | 009, 017; 5cbbbec | partition met, top missed |
 | Kit update (wire capacitance +10% M1 to M3, +6% M4 to M7) | setup margin kept | partition setup -0.8 ps before the ECO (+7.8 to +7.0 ps in the flow); after it +84.8 ps setup, +14.1 ps hold at sign-off; top -88.0 ps at SS before its ECO and -3.3 ps after it (the ECO stage's timing) | 009, 011, 017; 5cbbbec | met at the partition, top missed |
 | ECO: banned cells, changed share | none left, 10% or less per level | partition: 9 AOI221x1 before, 0 after; 20 of 19,475 cells changed (0.10%, make check-eco-lane); SIGNOFF PASS on the updated platform, setup +84.8 ps, hold +14.1 ps; top: 5 AOI221x1 before, 0 after; 31 of 13,855 cells changed (0.22%, make check-eco-top); 398 routing violations | 011, 016, 017; 5cbbbec | met at the partition; top's banned cells and share met, its route not |
 
@@ -108,7 +109,7 @@ Open, each listed in signoff/pending with its figure:
   crossings over the banks' lower parts is the next attempt; derating M6 over the columns with the
   global router's region adjustment raised its M6 capacity instead and was dropped (run 017).
 - On that route the top's sign-off run leaves DRC (77 shapes, 14 of them V7 cuts at the north end of
-  three banks' M7 VDD straps, which the grid ends 32 nm into the M8 strap), LVS (3 shorts, one of them
+  bank 2's M7 VDD strap, which the grid ends 32 nm into the M8 strap, as at banks 0 and 3), LVS (3 shorts, one of them
   VDD to VSS through bank 1's read data), setup (-59.8 ps at SS on 19 endpoints from the pixel FIFO's
   read bank to the output buffer's flags) and slew (48 pins at SS, worst 378.6 ps) open, and the
   record, since runs/signoff.csv still holds run 008's figures of the old outline.
