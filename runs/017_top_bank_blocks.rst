@@ -219,12 +219,41 @@ it stops, and ``make eco-top`` then streamed its GDS. ``make KIT_UPDATE=1 check-
    banned left        0
    eco-changes dprx: PASS
 
+``signoff run signoff/dprx_eco.toml`` (8 cores, 36 minutes) on that database::
+
+   SIGNOFF FAIL dprx_eco (not signed off): 24 passed; failed: macros, routing, drc, lvs, slack,
+   electrical, record; not applicable: antenna, rebuilt, faults
+   figures: ... cell_area_um2=2039.8 wire_length_um=1.7532e+05 power_mw=105.08 period_ns=0.9434
+   setup_slack_ns=-0.003339 hold_slack_ns=0.015555 ...
+
+===========  =====================================================================================
+Check        ECO under the kit update, run 017
+===========  =====================================================================================
+macros       ``lef/dprx_lane: 1 differences from the LEF that the layout was made with: the
+             obstructions on M6``: the ECO reads the start database, which keeps the partition's
+             start abstract, while the configuration reads the ECO'd partition's LEF
+routing      the router's 398 violations
+drc          57 shapes over 8 rules: 41 over the third bank column, the 14 V7 cuts at bank 2's M7
+             VDD strap, and 2 M6 spacings over lane 3 at (248.05, 49.09) um
+lvs          8 shorts, among them VDD and VSS each to the read data of banks 1 and 2
+slack        setup -3.3 ps at SS, ``u_pixel_bank0/read_data[63]`` to ``u_pacer/phase[2]``, 2
+             endpoints; hold +15.6 ps
+electrical   slew: 73 pins over 320 ps at SS (worst 423.8 ps), 13 at TT, 16 at FF
+record       no recorded figures of the top's ECO
+===========  =====================================================================================
+
+The pending list had no rows for this configuration, so its misses read as failed rather than open;
+they are now listed. The frozen, bench, coverage, mutants, gate-level, power, IR, clock and SDC checks
+passed among the 24.
+
 
 Not checked
 -----------
 
 - ``signoff run --release`` on the top's configurations: the top's route has not converged.
 - ``make whatif-top`` on this route; the ECO stage's start timing above stands in for it.
+- Flat timing on the ECO'd netlists.
+- An ECO that replaces the partition's master with the ECO'd partition's abstract.
 - A route with the output stage west of the third column, or with the crossings spread over the
   banks' lower parts, the next attempt at the route.
 - The power grid fix for the V7 cuts at the ends of three banks' M7 VDD straps.

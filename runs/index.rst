@@ -31,4 +31,5 @@ Run    Level      Stage reached         WNS (ps)  TNS (ps)  Hold      Overflow  
 016    dprx_lane  sign-off (rebuilt)    +12.8     0         +13.9     0           0        2,866.9     :doc:`016_top_span_route`
 016    dprx       two route passes      -62.5     -384      -3.8      0           5,307    2,059       :doc:`016_top_span_route`
 017    dprx       sign-off (9 passes)   -59.8     -364      +15.7     0           537      2,039.8     :doc:`017_top_bank_blocks`
+017    dprx       ECO sign-off          -3.3      -6        +15.6     n/a         398      2,039.8     :doc:`017_top_bank_blocks`
 =====  =========  ====================  ========  ========  ========  ==========  =======  ==========  ======================

@@ -21,7 +21,8 @@ IR (VDD and VSS within 1.4%, estimates), and leaves routing, DRC (77 shapes), LV
 corners. Insertion and skew over every core_clk flop of both levels are within their limits (386.1 to
 436.2 ps, 50.1 ps at SS). The top's ECO under the kit update replaces its five banned AOI221x1, changes
 31 cells (0.22%) and takes setup at SS from -88.0 to -3.3 ps under the updated capacitance, but its
-route, held to the same nine passes, leaves 398 violations over the same column. This is release 1.0
+route, held to the same nine passes, leaves 398 violations over the same column, and its sign-off run
+fails with 24 checks passed and setup at -3.3 ps. This is release 1.0
 (tag v1.0); the top's figures below
 are from run 017 (commit 5cbbbec's scripts, built by make), and the design is not signed off.**
 
@@ -120,7 +121,11 @@ Open, each listed in signoff/pending with its figure:
 - The top's ECO under the kit update (run 017): no banned cell left, 31 of 13,855 cells changed
   (0.22%, make check-eco-top), setup at SS -3.3 ps and hold +15.6 ps at FF by the stage's own timing
   with the updated extraction, and 398 routing violations after its route, on which the stage stops
-  (FLW-0981) once it has written its database.
+  (FLW-0981) once it has written its database. `signoff run signoff/dprx_eco.toml` gives SIGNOFF FAIL
+  with 24 passed: routing, DRC (57 shapes), LVS (8 shorts), setup (-3.3 ps at SS on 2 endpoints),
+  slew (73 pins), the record, and the macros check, since the ECO'd top keeps the partition's start
+  abstract while the configuration reads the ECO'd partition's LEF. Flat timing on the ECO'd netlists
+  and the top's release runs were not run.
 
 ## Layout of the repository
 
