@@ -246,13 +246,25 @@ The pending list had no rows for this configuration, so its misses read as faile
 they are now listed. The frozen, bench, coverage, mutants, gate-level, power, IR, clock and SDC checks
 passed among the 24.
 
+Flat timing on the ECO'd netlists and the ECO sign-off runs' parasitics of both levels (``make
+check-flat-timing-slow FLAT_TOP_OUT=build/signoff/dprx_eco FLAT_LANE_OUT=build/signoff/dprx_lane_eco``,
+and ``-fast``)::
+
+   flat timing, slow corner, 91812 leaf and partition cells
+   setup  WNS     -3.3 ps   TNS       -5.8 ps   failing endpoints 2
+   hold   WNS     35.4 ps   TNS        0.0 ps   failing endpoints 0
+   core_clk all         8191 flops   insertion  385.0 to  435.1 ps, mean  412.6   skew   50.1 ps
+   flat timing, fast corner, 91812 leaf and partition cells
+   setup  WNS    216.1 ps   TNS        0.0 ps   failing endpoints 0
+   hold   WNS     14.0 ps   TNS        0.0 ps   failing endpoints 0
+   core_clk all         8191 flops   insertion  227.0 to  252.5 ps, mean  239.1   skew   25.5 ps
+
 
 Not checked
 -----------
 
 - ``signoff run --release`` on the top's configurations: the top's route has not converged.
 - ``make whatif-top`` on this route; the ECO stage's start timing above stands in for it.
-- Flat timing on the ECO'd netlists.
 - An ECO that replaces the partition's master with the ECO'd partition's abstract.
 - A route with the output stage west of the third column, or with the crossings spread over the
   banks' lower parts, the next attempt at the route.

@@ -125,7 +125,8 @@ Open, each listed in signoff/pending with its figure:
   with 24 passed: routing, DRC (57 shapes), LVS (8 shorts), setup (-3.3 ps at SS on 2 endpoints),
   slew (73 pins), the record, and the macros check, since the ECO'd top keeps the partition's start
   abstract while the configuration reads the ECO'd partition's LEF. Flat timing on the ECO'd netlists
-  and the top's release runs were not run.
+  misses setup by 3.3 ps at SS on the same 2 endpoints and meets hold and the insertion and skew
+  limits (385.0 to 435.1 ps, 50.1 ps at SS). The top's release runs were not run.
 
 ## Layout of the repository
 
