@@ -1,10 +1,11 @@
-Run 017: bank blocks held at 45%, and a route that stops after eight passes
-==========================================================================
+Run 017: bank blocks held at 45%, and a route that stops at its ninth pass
+=========================================================================
 
 The fourth attempt at the top's route. Run 016's route stalled beside the third bank column, where
 bank 2's held registers, the unpacker and the repair buffers filled the band's rows to 88.5%. This
 run holds every bank's register block below the band's density. The partition is run 016's (no
-partition RTL or script has changed), and the top was built by make from the floorplan onward on
+partition RTL or script that its build reads has changed; the ECO stage's changes below leave the
+partition's ECO as it was), and the top was built by make from the floorplan onward on
 its routed views, in a trial checkout whose scripts are those of this commit but for comments.
 
 Global placement
@@ -52,7 +53,8 @@ x (um)       holds                           run 016,    run 016,       run 017,
 
 Between placement and the repaired global route each block gains about 24 points: 8.7 um2 of the
 bank's own clock buffers and 17 to 22 um2 of hold buffers per 10 um, nearly all on the scan inputs
-of the bank registers (1,398 hold buffers after the tree, of 1,725 in the top). Bank 0's block lies
+of the bank registers (1,398 hold buffers after the tree, 1,708 hold cells in all after the repairs,
+174.3 um2). Bank 0's block lies
 in the span east of the first column, whose blockage already kept the placer out, and at 45% it grew
 from 64% to 81%.
 
