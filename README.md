@@ -24,7 +24,8 @@ corners. Insertion and skew over every core_clk flop of both levels are within t
 route, held to the same nine passes, leaves 398 violations over the same column, and its sign-off run
 fails with 24 checks passed and setup at -3.3 ps. This is release 1.0
 (tag v1.0); the top's figures below
-are from run 017 (commit 5cbbbec's scripts, built by make), and the design is not signed off.**
+are from run 017 (commit 5cbbbec's scripts and 4608f8d's ECO stage, built by make), and the design is
+not signed off.**
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -41,8 +42,8 @@ are from run 017 (commit 5cbbbec's scripts, built by make), and the design is no
 | Static IR drop per rail | 0.6% partition, 1.4% top | 0.38% partition; top VDD 1.15%, VSS 1.12% (sign-off) | 009, 017; 5cbbbec | estimate; met at both levels |
 | Coverage, lines and branches | 90% | partition 100% / 99.6%; top 99.1% / 98.6% (sign-off) | 009, 017 | met |
 | DRC, LVS | no class beyond a stock block's | partition clean (DRC on 36 of 63 windows, as the command samples); top 77 DRC shapes over 9 rules and 3 shorts, over the third bank column and at the end of a bank's M7 strap | 009, 017; 5cbbbec | partition met, top missed |
-| Kit update (wire capacitance +10% M1 to M3, +6% M4 to M7) | setup margin kept | partition setup -0.8 ps before the ECO (+7.8 to +7.0 ps in the flow); after it +84.8 ps setup, +14.1 ps hold at sign-off; top -88.0 ps at SS before its ECO and -3.3 ps after it (the ECO stage's timing) | 009, 011, 017; 5cbbbec | met at the partition, top missed |
-| ECO: banned cells, changed share | none left, 10% or less per level | partition: 9 AOI221x1 before, 0 after; 20 of 19,475 cells changed (0.10%, make check-eco-lane); SIGNOFF PASS on the updated platform, setup +84.8 ps, hold +14.1 ps; top: 5 AOI221x1 before, 0 after; 31 of 13,855 cells changed (0.22%, make check-eco-top); 398 routing violations | 011, 016, 017; 5cbbbec | met at the partition; top's banned cells and share met, its route not |
+| Kit update (wire capacitance +10% M1 to M3, +6% M4 to M7) | setup margin kept | partition setup -0.8 ps before the ECO (+7.8 to +7.0 ps in the flow); after it +84.8 ps setup, +14.1 ps hold at sign-off; top -88.0 ps at SS before its ECO and -3.3 ps after it (the ECO stage's timing) | 009, 011, 017; 4608f8d | met at the partition, top missed |
+| ECO: banned cells, changed share | none left, 10% or less per level | partition: 9 AOI221x1 before, 0 after; 20 of 19,475 cells changed (0.10%, make check-eco-lane); SIGNOFF PASS on the updated platform, setup +84.8 ps, hold +14.1 ps; top: 5 AOI221x1 before, 0 after; 31 of 13,855 cells changed (0.22%, make check-eco-top); 398 routing violations | 011, 016, 017; 4608f8d | met at the partition; top's banned cells and share met, its route not |
 
 Figures come from the runs in [runs/](runs/index.rst). Run 009 is the partition, built and signed off
 from commit ecca15b's scripts on the RTL of 70206ce (no partition RTL or flow script has changed since,
@@ -51,7 +52,7 @@ partition's ECO as it was), run 011 the partition's ECO under the kit update (co
 stage), run 016 the partition and its ECO rebuilt by make on a new machine with the same figures, and
 run 017 the top, built by make from commit 5cbbbec's scripts on the routed partition's views in a trial
 checkout (the same scripts but for comments), finished, handed off and signed off in this checkout,
-with flat timing and the ECO under the kit update on the same database. Every timing figure rests on
+with flat timing and the ECO under the kit update (commit 4608f8d's ECO stage) on the same database. Every timing figure rests on
 the pixel FIFO macro's typical-only view, and every power and IR figure is an estimate.
 
 ## What is closed and what is open
