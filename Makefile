@@ -48,6 +48,10 @@ $(STAMPS)/%.sha256: FORCE
 .PHONY: FORCE
 FORCE:
 
+# A stage that fails after writing its database (the ECO stage on leftover routing violations)
+# must not leave it behind for the next make to take as built.
+.DELETE_ON_ERROR:
+
 # A copy is made only when its content differs, so that a stage that reran with the same result
 # leaves the copy's date alone and what reads the copy does not rerun.
 copy_if_changed = cmp -s $(1) $(2) || cp $(1) $(2)

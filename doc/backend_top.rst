@@ -16,7 +16,10 @@ Target              Script                               Result
                     ``flow/top/grt_repair.tcl``          ``5_1_grt.odb``: two repair rounds
 ``route-top``       ``flow/top/detail_route.tcl``        ``5_2_route.odb``: detailed route
 ``finish-top``      ``flow/top/finish.tcl``              ``6_final.odb``, DEF, netlist, SPEF, pictures
-``final-top``       flow's KLayout stream-out            ``build/top/final.odb``, ``final.gds``
+(repair)            ``flow/common/eco.tcl``              ``repair/6_final.odb``: slew, setup and hold
+                                                         repaired on the routed top, routed again
+``final-top``       flow's KLayout stream-out            ``build/top/final.odb``, ``final.gds`` from
+                                                         the repair
 ``handoff-top``     ``flow/top/abstract.tcl``,           ``build/top/handoff/``, see
                     ``flow/common/handoff_sdc.tcl``      :doc:`integration`
 ==================  ===================================  ============================================
@@ -143,18 +146,33 @@ again and the second stopped on GRT-0228; in sessions of their own the rounds en
 and +15.3 ps hold on the spread placement (run 015), and at +21.2 ps setup and -4.4 ps hold on ten
 endpoints with the span east of the first column held to 52% (run 016).
 
-The detailed route has not converged on this floorplan. On the placement packed east of the first two
-columns it stood at 20,201 violations after three passes (run 014). On the placement spread over the
-band it fell from 12,798 to 1,090 in seven passes and was stopped, most of those left lying in 20 um
-of the band just east of the first bank column, whose rows were 82% full (run 015). With that span
-held to 52% it routed clean, and the route fell from 14,233 to 2,566 in six passes, now with eight in
-ten beside the third bank column, whose rows were 88.5% full (run 016). With every bank block held at
-45% (run 017) it fell from 11,167 to 805 in four passes and then by about 2% a pass to 535 after
-ten, every violation now over the third bank column in the band, where 433 nets cross a column that
-has only M6 for wires running east-west. The route stage therefore stops after eight passes, and
-sign-off reports what is left. Fill, the final database,
-extraction and the GDS follow the partition's finish stage. The GDS merges the partition's GDS from the
-hand-off views.
+The detailed route did not converge on this floorplan in four attempts. On the placement packed east
+of the first two columns it stood at 20,201 violations after three passes (run 014). On the placement
+spread over the band it fell from 12,798 to 1,090 in seven passes and was stopped, most of those left
+lying in 20 um of the band just east of the first bank column, whose rows were 82% full (run 015).
+With that span held to 52% the route fell from 14,233 to 2,566 in six passes, now with eight in ten
+beside the third bank column, whose rows were 88.5% full (run 016). With every bank block held at 45%
+(run 017) it fell from 11,167 to 537 after nine passes, every violation over the third bank column in
+the band, where 433 nets crossed a column that has only M6 for wires running east-west. With the
+output stage and the pixel FIFO fenced under the pixel pins and the unpacker east of the third
+column (see :doc:`floorplan`), 240 nets cross that column, the global route needs 6 extra iterations
+and 171.8 mm against 14 and 211.2 mm, and the detailed route falls from 7,792 to 0 in seven passes
+(run 018). The route stage stops after nine passes at most.
+
+Repair
+------
+
+The routed top missed setup at SS by 26.4 ps on 10 endpoints, from bank 0's read data register
+through the pixel FIFO's multiplexer and the output stage into the pacer's credit count, where the
+repaired global route had stood at +3.7 ps (run 018). A repair stage runs the ECO script
+(``flow/common/eco.tcl``, see :doc:`kit_update`) on the routed database with the installed kit and no
+banned cell: it extracts the route with the platform's rules, repairs slew and capacitance with 10% of
+margin, then setup and hold with 10 ps of margin each, routes every signal net again from its guides at the route stage's pass limit and
+thread count, and fills. Its database (``repair/6_final.odb``) is the top's final one: sign-off, the
+hand-off views, the kit update's what-if and the kit update's ECO all read it. Without the slew
+repair, 12 pins of the unpacker's long write data nets to banks 0 and 1 stood over the 320 ps slew
+limit at SS after the repair's route (worst 403.3 ps, run 018). Fill, extraction and
+the GDS follow the ECO stage's own steps. The GDS merges the partition's GDS from the hand-off views.
 
 Results
 -------

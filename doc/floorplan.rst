@@ -228,6 +228,13 @@ Vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um, in the bank grids too
 array breaks the V6 spacing rule. Vias between M8 and M9 use a cut pitch of 0.114 um for the same reason
 on V8.
 
+Where the grid generator cuts an M7 strap short in a bank's pin gap, the strap ends 32 nm into an M8
+strap, and the via between them is 28 nm high with its cuts outside M7: 14 such V7 cuts at bank 2 broke
+``V7 must be inside M7 and M8`` in sign-off's DRC (run 017), and banks 0 and 3 held the same via. At the
+core's east edge the generator leaves a 32 nm wide M7 strap with vias of the same kind. After the grid
+is built, every V6 or V7 via narrower than its 78 nm cut is removed, and with them the 32 nm strap,
+which then joins nothing: 16 shapes in all (run 018). Each strap that remains keeps full vias elsewhere.
+
 Bumps
    The supply bumps have 16 um pads on a 24 um pitch, centred on the die in four rows at one eighth,
    three eighths, five eighths and seven eighths of its height. The rails alternate along each row and
@@ -244,7 +251,7 @@ Signal routing is limited to M2 to M7, and the clock to M4 to M7. M8 and M9 carr
 Placement
 ---------
 
-Global placement is timing- and routability-driven and runs with two fences, drawn from the data flow.
+Global placement is timing- and routability-driven and runs with four fences, drawn from the data flow.
 Left free, the placer spreads the register file along the whole band.
 
 ==========  ==================================================  ===================================
@@ -255,17 +262,30 @@ strip       the strip                                           buffers between 
 registers   the band's west end, under the APB pins and west    APB slave and register file
             of the first bank column, wide enough for its
             cells to fill 60% of its rows
+output      the band under the pixel pins, centred on them      output stage and pixel FIFO
+            and kept between the register blocks of banks 1
+            and 2, wide enough for its cells to fill 55% of
+            its rows
+unpack      the band from one site east of the third column,    unpacker
+            wide enough for its cells to fill 55% of its rows
 ==========  ==================================================  ===================================
 
-The output stage and the pacer have no fence and are placed by their pins. Fences of a few hundred um2
-for them in the 12 um band kept the placer's overflow above 0.35. A fence over the whole second band
-segment for the MSA parser and the pacer, with a target density of 0.7, cut the nets across the first
-three columns from 1,110 to 936, but the global route then overflowed 32 times as much (31,368 against
-982 after three iterations), with the routes from the register file to the fenced units crowding M6 and
-M7 below the band, so it was dropped (run 012). The detailed placer fails on fences,
-so they are removed once global placement is done. While they stand, the column blockages are lifted,
-because the global placer counts every placement blockage against a fence's own area, and the columns
-have no rows over the partitions' height.
+Left free, the placer put the output stage and the pixel FIFO's logic east of the third bank column
+and the unpacker across it (run 017). The read data of banks 0 to 2 then crossed that column on their
+way east and the pixel data crossed it again on their way back to the pixel pins: 433 nets, counted
+from the placed pins, over a column where only M6 runs east-west, and the detailed route did not
+converge there. With the output and unpack fences the placed pins give 240 nets across the third
+column, mostly bank 3's read data and the unpacker's write data and input, and 247 and 306 across the
+first and second (run 018). Filled to 40%, those two fences left the rest of the band's logic too
+little room: the placer stood at an overflow of 0.3 for 2,000 iterations and diverged
+(``[ERROR GPL-0305] RePlAce diverged``, run 018). The pacer has no fence and is placed by its
+connections. A fence over the whole second band segment for the MSA parser and the pacer, with a
+target density of 0.7, overflowed the global route (31,368 against 982 after three iterations), with
+the routes from the register file to the fenced units crowding M6 and M7 below the band, so it was
+dropped (run 012). The detailed placer fails on fences, so they are removed once global placement is
+done. While they stand, the column blockages are lifted, because the global placer counts every
+placement blockage against a fence's own area, and the columns have no rows over the partitions'
+height.
 
 Bank registers
    Left free, the placer spread each bank's write and read registers up to 90 um from their bank, and

@@ -14,7 +14,7 @@ Views
 
 ``make handoff-lane`` writes the partition's views into build/lane/handoff, and
 ``make LANE_VIEW_SOURCE=routed handoff-top`` writes the top's into build/top/handoff. The top's
-rules read the routed top (``build/top/results/asap7/dprx/base/6_final.odb`` and its GDS), which
+rules read the routed and repaired top (``build/top/results/asap7/dprx/repair/6_final.odb`` and its GDS), which
 ``make LANE_VIEW_SOURCE=routed final-top`` builds, so the top's folder is empty until then.
 
 =======================  ======================================  ===================================

@@ -109,14 +109,25 @@ Variable                Default    Meaning
 ``ECO_BANNED``          empty      file of banned masters, the update's list under ``KIT_UPDATE``
 ======================  =========  ================================================================
 
-The stage reads the start database (``base/6_final.odb``) and the level's SDC. Parasitics are read
+The stage reads the start database (the partition's ``base/6_final.odb``, the top's
+``repair/6_final.odb``) and the level's SDC. Parasitics are read
 for each corner with ``read_spef -corner``: sign-off's ``parasitics/SS.spef`` and ``FF.spef`` under
 ``build/signoff/NAME`` when they exist, otherwise the stage extracts the start with the platform's
 rules. Under the kit update it always extracts, because sign-off's SPEF predates the capacitance rise.
 
+The top's start database holds the abstract of the partition that the top was built on, whose M6
+obstructions differ from the ECO'd partition's, since the partition's ECO moved some of its wires. The
+top's ECO therefore reads the ECO'd partition's LEF (``LANE_VIEWS``) into a library of its own, moves
+the four instances onto that master, which keeps every pin and connection, and drops the start's
+library, so that its route and its database see the partition as it now is. Run 017's ECO kept the
+start's abstract, and sign-off's macros check failed on it.
+
 The level's routing layers are set, the fillers are removed and incremental global routing is started.
 Every banned instance is replaced, and timing is repaired, setup first and then hold, each with its
-margin. Only new and resized cells may move: every other placed cell is set LOCKED for the detailed
+margin. At the top, slew and capacitance are repaired before them with 10% of margin
+(``DPRX_ECO_REPAIR_DESIGN``), since some of the unpacker's write data to the four banks leave the slew
+limit once routed (12 pins at SS in run 018, worst 403 ps); the partition's ECO does not, and is as
+it was. Only new and resized cells may move: every other placed cell is set LOCKED for the detailed
 placer and PLACED again after it. The wires of each net whose pins changed, or one of whose cells
 moved, are destroyed, and incremental global routing is ended, which gives those nets new guides. The
 wires of every other signal net are then destroyed too, and the detailed router routes the whole level
@@ -159,9 +170,10 @@ flow's own dont-use list bars. The stage stops with an error on a banned master 
 for. AOI and OAI cells are rebuilt before the SLVT rule applies: the top holds SLVT AOI221x1 cells,
 banned for their inputs, which have no allowed twin of another Vt (``FLW-0971``, run 017).
 
-The top's route runs at the route stage's limit of nine passes and its thread count
-(``DPRX_ECO_ROUTE_PASSES``, ``DPRX_ECO_ROUTE_THREADS``), since its own route does not converge; the
-partition's runs at 64 passes.
+The top's route runs at the route stage's thread count (``DPRX_ECO_ROUTE_THREADS``), and both levels'
+at up to 64 passes (``DPRX_ECO_ROUTE_PASSES`` sets another limit). Held to the route stage's nine
+passes, the top's repair stood at 13 violations, 12 of them M5 ends that reached 3 nm into the
+partition abstract's M5 obstruction at its north edge (run 018).
 
 Change share
 ------------

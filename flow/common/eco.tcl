@@ -13,6 +13,43 @@ set_dont_use $::env(DONT_USE_CELLS)
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+# partition abstract
+# The top's start database holds the abstract of the partition that it was built on, and the
+# ECO'd partition's wires differ from it on M6. The top's ECO reads the ECO'd partition's LEF in
+# a library of its own, moves the four instances onto it and drops the start's abstract, so that
+# its route and its database see the partition as it now is.
+if {$::env(DPRX_LEVEL) eq "top"} {
+  set start_master [$db findMaster dprx_lane]
+  set start_library [$start_master getLib]
+  # The library takes the file's name, and a start that was itself an ECO's already holds one.
+  set library dprx_lane_eco
+  for {set copy 2} {[$db findLib $library] ne "NULL"} {incr copy} {
+    set library dprx_lane_eco$copy
+  }
+  set lef $::env(OBJECTS_DIR)/$library.lef
+  file copy -force $::env(LANE_VIEWS)/dprx_lane.lef $lef
+  read_lef -library $lef
+  set eco_master [[$db findLib $library] findMaster dprx_lane]
+  if {$eco_master eq "NULL"} {
+    utl::error FLW 968 "$lef holds no dprx_lane"
+  }
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $start_master} {
+      if {![$inst swapMaster $eco_master]} {
+        utl::error FLW 969 "[$inst getName] cannot take the ECO'd partition's abstract"
+      }
+      incr swapped
+    }
+  }
+  if {!$swapped} {
+    utl::error FLW 985 "no instance of dprx_lane in $::env(DPRX_ECO_START)"
+  }
+  odb::dbLib_destroy $start_library
+  utl::info FLW 967 "$swapped partitions moved to the abstract in $::env(LANE_VIEWS)/dprx_lane.lef\
+ ([llength [$eco_master getObstructions]] obstructions)"
+}
+
 # banned masters
 set banned {}
 if {[env_var_exists_and_non_empty DPRX_ECO_BANNED]} {
@@ -225,6 +262,12 @@ dict for {change names} $replaced {
 # Setup first, so that hold buffers are not undone by resizing on the same paths.
 set setup_margin [expr {[env_var_exists_and_non_empty DPRX_ECO_SETUP_MARGIN] ? $::env(DPRX_ECO_SETUP_MARGIN) : 0}]
 set hold_margin [expr {[env_var_exists_and_non_empty DPRX_ECO_HOLD_MARGIN] ? $::env(DPRX_ECO_HOLD_MARGIN) : 0}]
+# At the top, slew and capacitance are repaired first on the extracted route
+# (DPRX_ECO_REPAIR_DESIGN): the unpacker's write data run to all four banks, and once routed some
+# of them left the slew limit, 12 pins over 320 ps at SS and the worst at 403 ps (run 018).
+if {[env_var_exists_and_non_empty DPRX_ECO_REPAIR_DESIGN]} {
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+}
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 

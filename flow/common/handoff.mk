@@ -10,7 +10,7 @@ MACRO_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 .PHONY: handoff-top
 
 # The finish stage writes the SPEF beside its database.
-$(LANE_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.spef: %/6_final.spef: %/6_final.odb ;
+$(LANE_RESULTS)/6_final.spef $(TOP_FINAL_RESULTS)/6_final.spef: %/6_final.spef: %/6_final.odb ;
 
 # resolved constraints
 # A plain sta session reads the resolved file with the hand-off netlist, SPEF and the kit's
@@ -48,7 +48,7 @@ $(LANE_HANDOFF_SDC): $(LANE_HANDOFF)/%.sdc: $(LANE_HANDOFF_WRITTEN)/%.sdc $(LANE
 	cp $< $@
 
 # top
-# The top is handed off as it was routed, on the routed partition's views. With the placed
+# The top is handed off as it was routed and repaired, on the routed partition's views. With the placed
 # views make would take the top's stages for out of date and run them again.
 ifneq ($(filter handoff-top,$(MAKECMDGOALS)),)
 ifneq ($(LANE_VIEW_SOURCE),routed)
@@ -57,7 +57,7 @@ endif
 endif
 
 TOP_HANDOFF := $(BUILD)/top/handoff
-TOP_HANDOFF_WRITTEN := $(TOP_RESULTS)/handoff
+TOP_HANDOFF_WRITTEN := $(TOP_FINAL_RESULTS)/handoff
 TOP_HANDOFF_FILES := $(foreach corner,$(HANDOFF_CORNERS),dprx_$(corner).lib) dprx.lef dprx.v
 TOP_HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(TOP_HANDOFF)/dprx_$(corner).spef)
 TOP_HANDOFF_SDC := $(TOP_HANDOFF)/dprx.sdc $(TOP_HANDOFF)/dprx_shift.sdc
@@ -66,9 +66,9 @@ LANE_HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(LANE_HANDOFF)/dprx_la
 handoff-top: $(addprefix $(TOP_HANDOFF)/,$(TOP_HANDOFF_FILES) dprx.gds) $(TOP_HANDOFF_SPEF) $(TOP_HANDOFF_SDC)
 
 # Each session loads one corner, with the partitions' model of that corner.
-$(TOP_HANDOFF_WRITTEN)/dprx_%.lib: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(LANE_HANDOFF_LIBS) \
+$(TOP_HANDOFF_WRITTEN)/dprx_%.lib: $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_FINAL_RESULTS)/6_final.spef $(LANE_HANDOFF_LIBS) \
     $(call stamp,flow/top/abstract.tcl flow/common/load.tcl $(TOP_SDC))
-	DPRX_VIEWS_DIR=$(abspath $(TOP_HANDOFF_WRITTEN)) $(TOP_RUN) NUM_CORES=$(THREADS) CORNER=$* \
+	DPRX_VIEWS_DIR=$(abspath $(TOP_HANDOFF_WRITTEN)) $(TOP_RUN) FLOW_VARIANT=repair NUM_CORES=$(THREADS) CORNER=$* \
 	  'ADDITIONAL_LIBS=$$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(abspath $(LANE_HANDOFF))/dprx_lane_$*.lib' \
 	  RUN_SCRIPT=flow/top/abstract.tcl RUN_LOG_NAME_STEM=6_views_$*
 
@@ -80,18 +80,18 @@ $(addprefix $(TOP_HANDOFF)/,$(TOP_HANDOFF_FILES)): $(TOP_HANDOFF)/%: $(TOP_HANDO
 	$(call copy_if_changed,$<,$@)
 
 # the partitions' layout is merged in by the flow's stream-out
-$(TOP_HANDOFF)/dprx.gds: $(TOP_RESULTS)/6_final.gds
+$(TOP_HANDOFF)/dprx.gds: $(TOP_FINAL_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	$(call copy_if_changed,$<,$@)
 
-$(TOP_HANDOFF_SPEF): $(TOP_RESULTS)/6_final.spef
+$(TOP_HANDOFF_SPEF): $(TOP_FINAL_RESULTS)/6_final.spef
 	mkdir -p $(@D)
 	$(call copy_if_changed,$<,$@)
 
-$(TOP_HANDOFF_WRITTEN)/%.sdc: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef \
+$(TOP_HANDOFF_WRITTEN)/%.sdc: $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_FINAL_RESULTS)/6_final.spef \
     $(call stamp,$(TOP_SDC) $(HANDOFF_SDC_TCL))
 	mkdir -p $(@D)
-	DPRX_HANDOFF_SDC=flow/top/$*.sdc DPRX_HANDOFF_OUT=$(abspath $@) $(TOP_BACKEND_RUN) NUM_CORES=$(THREADS) \
+	DPRX_HANDOFF_SDC=flow/top/$*.sdc DPRX_HANDOFF_OUT=$(abspath $@) $(TOP_FINAL_RUN) NUM_CORES=$(THREADS) \
 	  RUN_SCRIPT=flow/common/handoff_sdc.tcl RUN_LOG_NAME_STEM=6_handoff_$*
 
 TOP_CHECK_LIBS_SLOW := $(MACRO_LIB) $(LANE_HANDOFF)/dprx_lane_WC.lib

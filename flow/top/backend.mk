@@ -24,7 +24,7 @@ route-top: $(TOP_RESULTS)/5_2_route.odb
 
 finish-top: $(TOP_RESULTS)/6_final.odb
 
-gds-top: $(TOP_RESULTS)/6_final.gds
+gds-top: $(TOP_FINAL_RESULTS)/6_final.gds
 
 final-top: $(BUILD)/top/final.odb $(BUILD)/top/final.gds
 
@@ -48,29 +48,48 @@ $(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call stamp,flow/top/d
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_2_route.odb $(call stamp,flow/top/finish.tcl $(TOP_STAGE_TCL))
 	$(TOP_BACKEND_RUN) RUN_SCRIPT=flow/top/finish.tcl RUN_LOG_NAME_STEM=6_finish
 
-# The partition's GDS comes from the views that the top was built on.
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
-	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) LANE_VIEWS=$(abspath $(TOP_LANE_VIEWS)) do-gds
+# repair of the routed top
+# The detailed route leaves setup endpoints at SS that the global route's repairs did not see: the
+# route ended at -26.4 ps on 10 endpoints where the repaired global route stood at +3.7 ps (run 018).
+# The ECO stage repairs them on the routed database, on the installed kit, with no banned cell,
+# from its own extraction, slew first, and its database is the top's final one: sign-off, the hand-off views,
+# the what-if and the kit update's ECO all start from it. Its route takes the route stage's thread
+# count and runs up to 64 passes, as the partition's ECO: with the slew repair's 14 buffers it stood
+# at 13 violations after nine passes (run 018).
+TOP_FINAL_RESULTS := $(BUILD)/top/results/asap7/dprx/repair
+TOP_FINAL_REPORTS := $(BUILD)/top/reports/asap7/dprx/repair
+TOP_FINAL_RUN = $(TOP_BACKEND_RUN) FLOW_VARIANT=repair
 
-$(BUILD)/top/final.odb: $(TOP_RESULTS)/6_final.odb
+$(TOP_FINAL_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb $(call stamp,flow/common/eco.tcl $(TOP_STAGE_TCL) $(TOP_SDC))
+	DPRX_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) DPRX_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) DPRX_LEVEL=top \
+	  DPRX_ECO_REPAIR_DESIGN=1 DPRX_ECO_START=$(abspath $(TOP_RESULTS))/6_final.odb \
+	  DPRX_ECO_ROUTE_THREADS=$(TOP_ROUTE_THREADS) \
+	  $(TOP_FINAL_RUN) RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
+
+# The partition's GDS comes from the views that the top was built on.
+$(TOP_FINAL_RESULTS)/6_final.gds: $(TOP_FINAL_RESULTS)/6_final.odb
+	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) LANE_VIEWS=$(abspath $(TOP_LANE_VIEWS)) FLOW_VARIANT=repair do-gds
+
+$(BUILD)/top/final.odb: $(TOP_FINAL_RESULTS)/6_final.odb
 	cp $< $@
 
-$(BUILD)/top/final.gds: $(TOP_RESULTS)/6_final.gds
+$(BUILD)/top/final.gds: $(TOP_FINAL_RESULTS)/6_final.gds
 	cp $< $@
 
 # ECO of the routed top
 # The top's ECO reads the ECO'd partition's hand-off views, and its GDS merges the ECO'd
-# partition. Its start is the top built on the routed partition (LANE_VIEW_SOURCE = routed).
-# Its route takes the route stage's pass limit and thread count.
+# partition. Its start is the repaired top built on the routed partition (LANE_VIEW_SOURCE =
+# routed).
+# Its route takes the route stage's thread count and up to 64 passes.
 TOP_ECO_RESULTS := $(BUILD)/top/results/asap7/dprx/$(ECO_VARIANT)
 
 eco-top: $(BUILD)/top/$(ECO_VARIANT).odb $(BUILD)/top/$(ECO_VARIANT).gds
 
-$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb $(ECO_PLATFORM).done $(LANE_ECO_HANDOFF_VIEWS) \
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_FINAL_RESULTS)/6_final.odb $(ECO_PLATFORM).done $(LANE_ECO_HANDOFF_VIEWS) \
     $(call stamp,flow/common/eco.tcl $(TOP_STAGE_TCL) $(TOP_SDC))
-	$(ECO_ENV) $(call eco_spef_env,$(BUILD)/signoff/dprx/parasitics) DPRX_LEVEL=top \
-	  DPRX_ECO_START=$(abspath $(TOP_RESULTS))/6_final.odb \
-	  DPRX_ECO_ROUTE_PASSES=8 DPRX_ECO_ROUTE_THREADS=$(TOP_ROUTE_THREADS) \
+	$(ECO_ENV) $(call eco_spef_env,$(BUILD)/signoff/dprx/parasitics) DPRX_LEVEL=top DPRX_ECO_REPAIR_DESIGN=1 \
+	  DPRX_ECO_START=$(abspath $(TOP_FINAL_RESULTS))/6_final.odb \
+	  DPRX_ECO_ROUTE_THREADS=$(TOP_ROUTE_THREADS) \
 	  $(TOP_BACKEND_RUN) LANE_VIEWS=$(abspath $(LANE_ECO_HANDOFF)) $(ECO_FLOW_ARGS) \
 	  RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
 
@@ -84,8 +103,9 @@ $(BUILD)/top/$(ECO_VARIANT).gds: $(TOP_ECO_RESULTS)/6_final.gds
 	$(call copy_if_changed,$<,$@)
 
 # timing under the kit update's wire capacitance
-whatif-top: $(TOP_REPORTS)/6_whatif_kit_update.rpt
+whatif-top: $(TOP_FINAL_REPORTS)/6_whatif_kit_update.rpt
 
-$(TOP_REPORTS)/6_whatif_kit_update.rpt: $(TOP_RESULTS)/6_final.odb $(UPDATE_PLATFORM_DIR).done flow/top/whatif_kit_update.tcl $(TOP_STAGE_TCL)
+$(TOP_FINAL_REPORTS)/6_whatif_kit_update.rpt: $(TOP_FINAL_RESULTS)/6_final.odb $(UPDATE_PLATFORM_DIR).done \
+    $(call stamp,flow/top/whatif_kit_update.tcl $(TOP_STAGE_TCL))
 	DPRX_UPDATE_RCX_RULES=$(abspath $(UPDATE_PLATFORM_DIR))/rcx_patterns.rules \
-	  $(TOP_BACKEND_RUN) RUN_SCRIPT=flow/top/whatif_kit_update.tcl RUN_LOG_NAME_STEM=6_whatif_kit_update
+	  $(TOP_FINAL_RUN) RUN_SCRIPT=flow/top/whatif_kit_update.tcl RUN_LOG_NAME_STEM=6_whatif_kit_update

@@ -132,6 +132,7 @@ for {set bank 0} {$bank < 4} {incr bank} {
   set west [expr {$west / $site * $site}]
   set east [expr {$west + [ord::microns_to_dbu $channel_width]}]
   set start [expr {$bank < 2 ? $east + $site : $west - $span - $site}]
+  dict set bank_blocks $bank [list $start [expr {$start + $span}]]
   set row 0
   set x $start
   foreach entry [lsort -dictionary -index 0 $cells] {
@@ -156,6 +157,62 @@ for {set bank 0} {$bank < 4} {incr bank} {
       stand_in $start [expr {$start + $span}] {*}[lindex $band_rows $r]
     }
   }
+}
+# output stage and unpacker
+# Left free, the placer put the output stage and the pixel FIFO's read side east of the third
+# bank column and the unpacker across it, so that the read data of banks 0 to 2 crossed the
+# third column on their way east and the pixel data crossed it again on their way back to the
+# pixel pins: 433 nets over a column where only M6 runs east-west, and the detailed route did
+# not converge there (run 017). While global placement runs, the output stage and the pixel
+# FIFO's logic are fenced under the pixel pins, between the blocks of banks 1 and 2, and the
+# unpacker east of the third column. The third column is then crossed by bank 3's read data and
+# the unpacker's write data and input. Each fence is filled to 55%: with the fences filled to
+# 40% the rest of the band's logic stood at an overflow of 0.3 for 2,000 iterations and the
+# placer diverged (GPL-0305).
+set fence_fill 0.55
+set fence_y0 $lane_top
+set fence_y1 [$core yMax]
+set output_cells {}
+set unpack_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_(pixel_out|pixel_fifo)/} [$inst getName]]} {
+    lappend output_cells $inst
+  } elseif {[string match "u_unpack/*" [$inst getName]]} {
+    lappend unpack_cells $inst
+  }
+}
+proc fence_width {cells} {
+  global fence_fill fence_y0 fence_y1 site
+  set area 0
+  foreach inst $cells {
+    incr area [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+  }
+  return [expr {int(ceil($area / $fence_fill / ($fence_y1 - $fence_y0) / double($site))) * $site}]
+}
+set pixel_x {}
+foreach bterm [$block getBTerms] {
+  if {[string match pix_* [$bterm getName]]} {
+    lappend pixel_x [expr {([[$bterm getBBox] xMin] + [[$bterm getBBox] xMax]) / 2}]
+  }
+}
+set pixel_centre [expr {([tcl::mathfunc::min {*}$pixel_x] + [tcl::mathfunc::max {*}$pixel_x]) / 2}]
+set width [fence_width $output_cells]
+set output_x0 [expr {max([lindex [dict get $bank_blocks 1] 1] + $site, $pixel_centre - $width / 2) / $site * $site}]
+set output_x1 [expr {min([lindex [dict get $bank_blocks 2] 0] - $site, $output_x0 + $width)}]
+set column3_east [ord::microns_to_dbu [expr {$top_margin_x + 3 * ($lane_width + $channel_width)}]]
+set unpack_x0 [expr {($column3_east + $site) / $site * $site}]
+set unpack_x1 [expr {min([lindex [dict get $bank_blocks 3] 0] - $site, $unpack_x0 + [fence_width $unpack_cells])}]
+lappend fences {*}[fence output [list $output_x0 $fence_y0 $output_x1 $fence_y1] $output_cells] \
+  {*}[fence unpack [list $unpack_x0 $fence_y0 $unpack_x1 $fence_y1] $unpack_cells]
+foreach name {output unpack} cells [list $output_cells $unpack_cells] {
+  set box [lindex [[$block findRegion $name] getBoundaries] 0]
+  set area 0
+  foreach inst $cells {
+    incr area [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+  }
+  puts [format "fence %s: x %.2f to %.2f um, %d cells, %.1f um2, %.1f%% of its rows" $name \
+    [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]] [llength $cells] [expr {$area / 1e6}] \
+    [expr {100.0 * $area / (double([$box xMax] - [$box xMin]) * ($fence_y1 - $fence_y0))}]]
 }
 puts "bank blocks: [llength $stand_ins] stand-in cells, [format %.1f [expr {[tcl::mathop::+ 0 {*}[lmap i $stand_ins {expr {[[$i getMaster] getWidth] * [[$i getMaster] getHeight]}}]] / 1e6}]] um2"
 

@@ -74,6 +74,35 @@ foreach keepout $keepouts {
   odb::dbObstruction_destroy $keepout
 }
 
+# slivers
+# Where pdngen cuts an M7 strap in a bank's pin gap or at the core's east edge, the strap ends
+# 32 nm into an M8 strap, or is itself 32 nm wide, and the vias there are shorter or narrower
+# than their cuts: 14 V7 cuts stood outside M7 at bank 2 (V7.AUX.1, run 017), and banks 0 and 3
+# and the east edge have the same. Each such V6 or V7 via goes, and with it the 32 nm M7 strap
+# at the east edge, which then joins nothing. Every strap it leaves keeps a full via elsewhere.
+set slivers 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      set width [expr {min([$box xMax] - [$box xMin], [$box yMax] - [$box yMin])}]
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        set remove [expr {[regexp {^via[67]_[78]_} [$via getName]] && $width < [ord::microns_to_dbu 0.078]}]
+      } else {
+        set remove [expr {[[$box getTechLayer] getName] eq "M7" && $width < [ord::microns_to_dbu 0.078]}]
+      }
+      if {$remove} {
+        odb::dbSBox_destroy $box
+        incr slivers
+      }
+    }
+  }
+}
+utl::info FLW 930 "$slivers sliver vias and straps removed from the grid"
+
 # bumps
 # Pads of 16 um on a 24 um pitch in four rows, centred on the die, the rails alternating
 # along each row and between the rows. At 25 um in three rows the east column's bank lay 25 um

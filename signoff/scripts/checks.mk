@@ -123,4 +123,4 @@ check-eco-lane: $(BUILD)/lane/$(ECO_VARIANT).odb $(call stamp,signoff/scripts/ec
 	$(CHECK_ECO) --label dprx_lane --start $(LANE_RESULTS)/6_final.odb --eco $< $(ECO_BANNED_ARGUMENT)
 
 check-eco-top: $(BUILD)/top/$(ECO_VARIANT).odb $(call stamp,signoff/scripts/eco_changes.py)
-	$(CHECK_ECO) --label dprx --start $(TOP_RESULTS)/6_final.odb --eco $< $(ECO_BANNED_ARGUMENT)
+	$(CHECK_ECO) --label dprx --start $(TOP_FINAL_RESULTS)/6_final.odb --eco $< $(ECO_BANNED_ARGUMENT)
