@@ -169,13 +169,25 @@ repaired global route had stood at +3.7 ps (run 018). A repair stage runs the EC
 banned cell: it extracts the route with the platform's rules, repairs slew and capacitance with 10% of
 margin, then setup and hold with 10 ps of margin each, routes every signal net again from its guides at the route stage's pass limit and
 thread count, and fills. Its database (``repair/6_final.odb``) is the top's final one: sign-off, the
-hand-off views, the kit update's what-if and the kit update's ECO all read it. Without the slew
-repair, 12 pins of the unpacker's long write data nets to banks 0 and 1 stood over the 320 ps slew
-limit at SS after the repair's route (worst 403.3 ps, run 018). Fill, extraction and
+hand-off views, the kit update's what-if and the kit update's ECO all read it. The slew repair
+comes first because some of the unpacker's long write data nets to banks 0 and 1 leave the 320 ps slew
+limit once routed: 12 pins at SS on the route stage's result (worst 403.3 ps) and 13 after a repair of
+setup and hold alone (worst 382.6 ps, run 018). Fill, extraction and
 the GDS follow the ECO stage's own steps. The GDS merges the partition's GDS from the hand-off views.
 
 Results
 -------
+
+======================================  ======================================================
+Routed and repaired top, run 018        Value
+======================================  ======================================================
+setup slack SS, FF (sign-off)           +14.4 ps, +210.6 ps (flat timing at FF)
+hold slack FF (sign-off)                +10.6 ps
+core_clk, every flop of both levels     370.9 to 414.4 ps, skew 43.5 ps at SS (flat timing)
+placed cells (sign-off count)           13,724, of which 2,008.1 um2 of cells
+detailed router violations              0 after seven passes; the repair's route 0 after ten
+sign-off                                SIGNOFF PASS, 29 checks passed
+======================================  ======================================================
 
 Run 008 was routed in the raised band, with the builder's own tree for the partitions, a 10 ps hold
 margin and no bank registers. Its figures below show what the present floorplan and tree replace. Run

@@ -221,7 +221,7 @@ stay open until the runs and tests that cover them have passed on the revised fl
        entries, so one entry still leaves every cycle.
      - top bench runs ``ready`` (stall and full rate) and ``saturate``, case ``overflow``; top
        placement timing on the bank paths; run 010
-     - open: the top bench passes with the full_rate case (800 entries in 800 cycles) and the FIFO, stall, overflow and saturating runs, also in the top's sign-off run (run 017); on the top's route, stopped after nine passes with 537 violations, the worst setup endpoints run from the pixel FIFO's read bank register to the output buffer (-59.8 ps at SS, 19 endpoints), whose wires cross the third bank column (run 017)
+     - closed: the top bench passes with the full_rate case (800 entries in 800 cycles) and the FIFO, stall, overflow and saturating runs, also in the top's sign-off run (run 018); on the routed and repaired top, setup is met at SS (+14.4 ps at sign-off, run 018), the worst path running from bank 0's read data register through the multiplexer and the output stage into the pacer
    * - F3
      - Unturned (R0), a bank's read data pins lie in its lowest 9 um, 15 to 24 um below the band and
        beside a partition, and bank 2's pins face away from the output stage.
@@ -229,7 +229,7 @@ stay open until the runs and tests that cover them have passed on the revised fl
      - The banks are flipped north-south, R180 west of the pixel port and MX east of it, so the read
        pins are in the band and every bank's pins face the output stage.
      - floorplan check (bank orientation and facing); top routing; run 010
-     - open: the floorplan check holds each bank's orientation and facing on the placed top (run 010); the global route now keeps the clock in the band and converges (run 014), but the detailed route does not converge in the band (1,090 violations after seven passes in run 015, 2,566 after six in run 016, 537 after nine in run 017, all of them over the third bank column, where 433 nets cross on M6)
+     - closed: the floorplan check holds each bank's orientation and facing on the placed top (run 010); with the output stage and the pixel FIFO fenced under the pixel pins and the unpacker east of the third column, 240 nets cross that column against 438, and the detailed route converges (0 violations after seven passes, run 018), after 1,090, 2,566 and 537 violations left in runs 015 to 017
    * - F4
      - The east column fills the northeast corner where the clock root stood, and each midpoint
        between two partition pins falls on a bank column. A branch buffer moved 6.8 um to stand beside
@@ -239,4 +239,4 @@ stay open until the runs and tests that cover them have passed on the revised fl
        corner. The partitions get a tree of three buffers beside the columns, and trim buffers match
        the arms (:doc:`backend_top`).
      - flat timing check, skew at SS and FF; sign-off clocks; run 010
-     - open: on the top's route stopped after nine passes (run 017), flat timing puts every core_clk flop of both levels at 386.1 to 436.2 ps with 50.1 ps of skew at SS and 225.5 to 254.1 ps with 28.6 ps at FF, hold is met at both corners, and sign-off's clocks check passes; the flat check fails on setup at SS (-59.8 ps), and the route is not converged
+     - closed: on the routed and repaired top (run 018), flat timing puts every core_clk flop of both levels at 370.9 to 414.4 ps with 43.5 ps of skew at SS and 210.5 to 241.1 ps with 30.6 ps at FF, setup and hold are met at both corners (+14.4 ps setup at SS, +10.6 ps hold at FF), and sign-off's clocks check passes

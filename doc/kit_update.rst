@@ -312,3 +312,22 @@ The five AOI221x1 (four SLVT, one RVT) became AO221x1 and an inverter each, and 
 Vt for setup. The route from the guides fell from 11,017 violations to 398 in nine passes, all over
 the third bank column as in the route stage, and the stage stopped on them (``FLW-0981``) after
 writing its database, from which ``make eco-top`` streamed the GDS.
+
+Run 018 ran it on that run's routed and repaired top, which routes clean. Extracted with the updated
+rules, the start reads -6.3 ps of setup at SS (+14.4 ps on the stock kit).
+
+==================================  ==================  ==================
+Figure                              Start (run 018)     ECO (run 018)
+==================================  ==================  ==================
+setup, slow corner (flow)           -6.3 ps             -3.1 ps
+hold, fast corner (flow)            +10.4 ps            +7.8 ps
+standard cells                      13,724              13,744
+changed (added, resized, moved)                         27 (20, 7, 0), 0.20%
+banned instances                    5                   0
+router violations                   0                   0
+==================================  ==================  ==================
+
+The five AOI221x1 became AO221x1 and an inverter each, the slew repair added 15 buffers on 20 nets,
+and two cells were resized for setup. The repair's estimate before the route was +11.5 ps; the route
+from the guides, 7,799 violations in its first pass and 0 in its ninth, left -3.1 ps. The start's
+partition abstract was replaced by the ECO'd partition's (``FLW-0967``).

@@ -32,4 +32,6 @@ Run    Level      Stage reached         WNS (ps)  TNS (ps)  Hold      Overflow  
 016    dprx       two route passes      -62.5     -384      -3.8      0           5,307    2,059       :doc:`016_top_span_route`
 017    dprx       sign-off (9 passes)   -59.8     -364      +15.7     0           537      2,039.8     :doc:`017_top_bank_blocks`
 017    dprx       ECO sign-off          -3.3      -6        +15.6     n/a         398      2,039.8     :doc:`017_top_bank_blocks`
+018    dprx       sign-off (repaired)   +14.4     0         +10.6     0           0        2,008.1     :doc:`018_top_output_fences`
+018    dprx       ECO sign-off          -3.1      -5        +7.8      n/a         0        2,009.5     :doc:`018_top_output_fences`
 =====  =========  ====================  ========  ========  ========  ==========  =======  ==========  ======================

@@ -1,20 +1,36 @@
 name,figure,value
 dprx,bench_lane_symbols_per_cycle,1
-dprx,bench_traffic_end_ns,7042
-dprx,bench_traffic_start_ns,3854
-dprx,cell_area_um2,1572.19
-dprx,core_area_um2,35366.6
-dprx,die_area_um2,35894.8
-dprx,excepted_endpoints,2444
+dprx,bench_traffic_end_ns,7043
+dprx,bench_traffic_start_ns,3861
+dprx,cell_area_um2,2008.13
+dprx,core_area_um2,32248.6
+dprx,die_area_um2,32765.6
+dprx,excepted_endpoints,2488
 dprx,exceptions,14
-dprx,hold_slack_ns,-0.001614
+dprx,hold_slack_ns,0.010583
 dprx,max_delays_ns,13.4125
 dprx,period_ns,0.9434
-dprx,power_mw,103.739
-dprx,setup_slack_ns,0.006395
-dprx,synth_cells,9797
-dprx,timed_endpoints,8058
-dprx,wire_length_um,100932
+dprx,power_mw,104.744
+dprx,setup_slack_ns,0.014386
+dprx,synth_cells,11174
+dprx,timed_endpoints,10590
+dprx,wire_length_um,145625
+dprx_eco,bench_lane_symbols_per_cycle,1
+dprx_eco,bench_traffic_end_ns,7043
+dprx_eco,bench_traffic_start_ns,3861
+dprx_eco,cell_area_um2,2009.49
+dprx_eco,core_area_um2,32248.6
+dprx_eco,die_area_um2,32765.6
+dprx_eco,excepted_endpoints,2488
+dprx_eco,exceptions,14
+dprx_eco,hold_slack_ns,0.00776
+dprx_eco,max_delays_ns,13.4125
+dprx_eco,period_ns,0.9434
+dprx_eco,power_mw,104.871
+dprx_eco,setup_slack_ns,-0.003051
+dprx_eco,synth_cells,11174
+dprx_eco,timed_endpoints,10590
+dprx_eco,wire_length_um,145268
 dprx_lane,bench_fec_latency_cycles,15
 dprx_lane,bench_lane_symbols_per_cycle,1
 dprx_lane,cell_area_um2,2866.87

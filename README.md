@@ -7,53 +7,46 @@ The top (`dprx`) deskews the lanes, rebuilds the pixels, holds them in a pixel F
 and sends them to the scaler at the stream rate that the M/N values set. APB registers carry the
 configuration, error counters and the MSA.
 
-![the top on the 3:1 outline after nine detailed-route passes, M7 to M9 hidden: four partitions along the south edge, the band above them with the bank columns in the channels and at the east end, and the top's M6 wires running east-west over the partitions' north halves](runs/img/017_top_route.png)
+![the top on the 3:1 outline after its route and repair, M7 to M9 hidden: four partitions along the south edge, the band above them with the bank columns in the channels and at the east end, and the top's M6 wires running east-west over the partitions' north edges](runs/img/018_top_route.png)
 
-**Status: the partition is signed off on the 3:1 outline (SIGNOFF PASS, runs 009 and 016), and its ECO
-under the kit update too (runs 011 and 016). The top is not signed off: its detailed route has not
-converged after four attempts. In the latest (run 017) every bank's register block is held at 45% in
-global placement, and the route fell from 11,167 violations to 537 after nine passes, where the route
-stage now stops; every violation left lies over the third bank column in the band, where 433 nets
-cross and only M6 runs east-west. The top's whole sign-off run on that route passes 22 checks, among
-them the bench, coverage, mutants, gate-level runs, equivalence, crossings, clocks, power and static
-IR (VDD and VSS within 1.4%, estimates), and leaves routing, DRC (77 shapes), LVS (3 shorts), setup
-(-59.8 ps at SS on 19 endpoints), slew (48 pins at SS) and the record open; hold is met at both
-corners. Insertion and skew over every core_clk flop of both levels are within their limits (386.1 to
-436.2 ps, 50.1 ps at SS). The top's ECO under the kit update replaces its five banned AOI221x1, changes
-31 cells (0.22%) and takes setup at SS from -88.0 to -3.3 ps under the updated capacitance, but its
-route, held to the same nine passes, leaves 398 violations over the same column, and its sign-off run
-fails with 24 checks passed and setup at -3.3 ps. This is release 1.0
-(tag v1.0); the top's figures below
-are from run 017 (commit 5cbbbec's scripts and 4608f8d's ECO stage, built by make), and the design is
-not signed off.**
+**Status: both levels are built on the 3:1 outline and signed off on the installed kit. The partition
+has been signed off since run 009, and its ECO under the kit update since run 011. The top routes clean
+since run 018, with its output stage fenced under the pixel pins and its unpacker east of the third
+bank column, and a repair stage on the routed top meets setup, hold and slew: its whole sign-off run
+gives SIGNOFF PASS with 29 checks passed (setup +14.4 ps at SS, hold +10.6 ps at FF, DRC and LVS clean,
+IR 1.15% and 1.12%), and flat timing over both levels passes at SS and FF. The ECO'd design under the
+kit update is not signed off: the top's ECO replaces every banned cell and changes 0.20% of the cells,
+but misses setup by 3.1 ps at SS on 3 endpoints, its only failed check. This is release 1.0 (tag v1.0);
+the figures below are from run 018 (commit 7b558dc's scripts, built by make).**
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Outline | 3:1, die 32,800 um2 or less, partition 5,950 um2 or less | die 312.768 x 104.760 um (W/H 2.986, 32,766 um2, read by the top's sign-off run), partition 66.096 x 89.370 um (5,907 um2, read by sign-off) | 009, 017; 5cbbbec | met at both levels |
-| Starting utilization | 54% partition, 52% top | 53.9% partition, 52.5% top over the band, strip and bank columns (floorplan check) | 009, 010; ef3d546 | met |
-| core_clk at SS, 0.63 V, 100 C | 943.4 ps | partition +12.8 ps (sign-off); top +28.7 ps on the repaired global route (flow), -59.8 ps on 19 endpoints on the route stopped after nine passes with 537 violations (sign-off) | 009, 017; 5cbbbec | partition met, top missed |
-| Hold at FF, 0.77 V, 0 C | 0 ps or more | partition +13.9 ps (sign-off); top +15.7 ps (sign-off, on the route stopped after nine passes) | 009, 017; 5cbbbec | met at both levels (top on an unconverged route) |
-| core_clk insertion, skew, every flop of both levels | 595 ps, 100 ps | 386.1 to 436.2 ps, skew 50.1 ps at SS; 225.5 to 254.1 ps, 28.6 ps at FF (flat timing) | 017; 5cbbbec | met (top on an unconverged route) |
+| Outline | 3:1, die 32,800 um2 or less, partition 5,950 um2 or less | die 312.768 x 104.760 um (W/H 2.986, 32,766 um2, read by the top's sign-off run), partition 66.096 x 89.370 um (5,907 um2, read by sign-off) | 009, 018 | met at both levels |
+| Starting utilization | 54% partition, 52% top | 53.9% partition, 52.5% top over the band, strip and bank columns (floorplan check) | 009, 010 | met |
+| core_clk at SS, 0.63 V, 100 C | 943.4 ps | partition +12.8 ps; top +14.4 ps (sign-off) | 009, 018; 7b558dc | met at both levels |
+| Hold at FF, 0.77 V, 0 C | 0 ps or more | partition +13.9 ps; top +10.6 ps (sign-off) | 009, 018; 7b558dc | met at both levels |
+| core_clk insertion, skew, every flop of both levels | 595 ps, 100 ps | 370.9 to 414.4 ps, skew 43.5 ps at SS; 210.5 to 241.1 ps, 30.6 ps at FF (flat timing) | 018; 7b558dc | met |
 | Decode latency | 24 cycles or fewer | 15 cycles at FEC_DECODERS = 2 and 1 | lane bench `latency` | met |
 | Throughput | 1 symbol per lane per core cycle | 1.0 at both levels | benches `saturate` | met |
 | Pixel output rate | one entry a cycle with pix_ready high | 800 entries in 800 cycles | top review case `full_rate` | met |
-| Cells (planned, ceiling) | 22,000 / 14,000 (44,000 / 28,000) | 17,412 / 11,251 synthesized; 19,475 placed in the routed partition (sign-off count) | 009 | within the ceiling |
+| Cells (planned, ceiling) | 22,000 / 14,000 (44,000 / 28,000) | 17,412 / 11,251 synthesized; 19,475 placed in the routed partition, 13,724 in the routed top (sign-off counts) | 009, 018 | within the ceiling |
 | SLVT share per level | 32% or less | 0% partition (routed) | 009 | met at the partition |
-| Static IR drop per rail | 0.6% partition, 1.4% top | 0.38% partition; top VDD 1.15%, VSS 1.12% (sign-off) | 009, 017; 5cbbbec | estimate; met at both levels |
-| Coverage, lines and branches | 90% | partition 100% / 99.6%; top 99.1% / 98.6% (sign-off) | 009, 017 | met |
-| DRC, LVS | no class beyond a stock block's | partition clean (DRC on 36 of 63 windows, as the command samples); top 77 DRC shapes over 9 rules and 3 shorts, over the third bank column and at the end of a bank's M7 strap | 009, 017; 5cbbbec | partition met, top missed |
-| Kit update (wire capacitance +10% M1 to M3, +6% M4 to M7) | setup margin kept | partition setup -0.8 ps before the ECO (+7.8 to +7.0 ps in the flow); after it +84.8 ps setup, +14.1 ps hold at sign-off; top -88.0 ps at SS before its ECO and -3.3 ps after it (the ECO stage's timing) | 009, 011, 017; 4608f8d | met at the partition, top missed |
-| ECO: banned cells, changed share | none left, 10% or less per level | partition: 9 AOI221x1 before, 0 after; 20 of 19,475 cells changed (0.10%, make check-eco-lane); SIGNOFF PASS on the updated platform, setup +84.8 ps, hold +14.1 ps; top: 5 AOI221x1 before, 0 after; 31 of 13,855 cells changed (0.22%, make check-eco-top); 398 routing violations | 011, 016, 017; 4608f8d | met at the partition; top's banned cells and share met, its route not |
+| Static IR drop per rail | 0.6% partition, 1.4% top | 0.38% partition; top VDD 1.15%, VSS 1.12% (sign-off) | 009, 018; 7b558dc | estimate; met at both levels |
+| Coverage, lines and branches | 90% | partition 100% / 99.6%; top 99.1% / 98.6% (sign-off) | 009, 018 | met |
+| DRC, LVS | no class beyond a stock block's | partition clean (DRC on 36 of 63 windows, as the command samples); top clean (DRC on 71 of 352 windows, as the command samples), LVS clean | 009, 018; 7b558dc | met at both levels |
+| Slew | 320 ps at every corner | partition met; top met at every corner after the repair stage's slew repair (13 pins over at SS without it) | 009, 018; 7b558dc | met at both levels |
+| Kit update (wire capacitance +10% M1 to M3, +6% M4 to M7) | setup margin kept | partition -0.8 ps before its ECO, +84.8 ps after it; top -6.3 ps before its ECO (make whatif-top), -3.1 ps after it (sign-off) | 009, 011, 018; 7b558dc | met at the partition; the top keeps no margin before its ECO and misses by 3.1 ps after it |
+| ECO: banned cells, changed share | none left, 10% or less per level | partition: 9 AOI221x1 before, 0 after, 20 of 19,475 cells changed (0.10%), SIGNOFF PASS on the updated platform; top: 5 AOI221x1 before, 0 after, 27 of 13,724 cells changed (0.20%, make check-eco-top) | 011, 016, 018; 7b558dc | banned cells and share met at both levels; the top's ECO misses setup by 3.1 ps |
 
 Figures come from the runs in [runs/](runs/index.rst). Run 009 is the partition, built and signed off
-from commit ecca15b's scripts on the RTL of 70206ce (no partition RTL or flow script has changed since,
-but for the ECO stage's route limit for the top and the order of its banned-cell rules, which leave the
-partition's ECO as it was), run 011 the partition's ECO under the kit update (commit 0164aab's ECO
-stage), run 016 the partition and its ECO rebuilt by make on a new machine with the same figures, and
-run 017 the top, built by make from commit 5cbbbec's scripts on the routed partition's views in a trial
-checkout (the same scripts but for comments), finished, handed off and signed off in this checkout,
-with flat timing and the ECO under the kit update (commit 4608f8d's ECO stage) on the same database. Every timing figure rests on
-the pixel FIFO macro's typical-only view, and every power and IR figure is an estimate.
+from commit ecca15b's scripts on the RTL of 70206ce (no partition RTL or flow script that its build
+reads has changed since; the ECO script's changes for the top leave the partition's ECO as it was),
+run 011 the partition's ECO under the kit update, run 016 the partition and its ECO rebuilt by make on
+a new machine with the same figures, and run 018 the top, built by make from commit 7b558dc's scripts
+on the routed partition's views (the repair and the ECO routed on 10 and 8 threads, where a build from
+scratch takes 14), repaired, handed off and signed off, with flat timing, the what-if and the ECO under
+the kit update on the same database. Every timing figure rests on the pixel FIFO macro's typical-only
+view, and every power and IR figure is an estimate.
 
 ## What is closed and what is open
 
@@ -66,68 +59,51 @@ Closed:
   floorplan check passes at both levels.
 - The partition's whole sign-off run on the new outline (run 009), its own checks and what-if, and
   the same figures again when the partition and its ECO were rebuilt by make on a new machine (run 016).
+- The top's route (run 018). The output stage and the pixel FIFO are fenced under the pixel pins and
+  the unpacker east of the third bank column during global placement, which cuts the nets across that
+  column from 438 to 240; the global route needs 6 extra iterations and 171.8 mm, and the detailed
+  route falls from 7,792 violations to 0 in seven passes. Four earlier attempts (runs 014 to 017)
+  stalled between 20,201 and 537 violations, all of them at last over that column.
+- The top's repair stage: the ECO script on the routed top, on the installed kit, repairs slew, setup
+  and hold and routes again (setup -26.4 to +14.4 ps at SS by the stage's timing, run 018); its
+  database is the final one. make deletes the target of a failed stage.
+- The top's whole sign-off run on the repaired database: SIGNOFF PASS with 29 checks passed (run 018): setup +14.4 ps at SS, hold +10.6 ps at FF, no router or DRC violation, LVS clean, every pin within the slew limit, clock skew 38.0 ps and latency 368.0 ps, port-register skew 19.4 ps, static IR 1.15% on VDD and 1.12% on VSS (estimates), 104.74 mW, coverage 99.1% of lines and 98.6% of branches, every mutant killed; runs/signoff.csv holds its figures.
+- Insertion and skew over every core_clk flop of both levels: 370.9 to 414.4 ps with 43.5 ps of skew at SS and 210.5 to 241.1 ps with 30.6 ps at FF, within 595 ps and 100 ps, and setup and hold met at both corners (flat timing, run 018).
 - Tests for the surviving mutants and the weaknesses found by reasoning: the review cases `bf_disparity`,
   `pm_hunt`, `slip_relock`, `full_rate` and `rounding`, and a second top bench that checks each bank is
   read only for its own entries. `pm_hunt` and `slip_relock` failed on the RTL and led to two fixes: the
   deskew drops lock when the lanes' sym_valid differ, and a relocking aligner drops its last old-boundary
   pair.
 - make redoes a stage when the content of its inputs changes (content stamps under build/stamps).
-- The top's clock stays on course: the global router weighs each net's resistance and the tree's clock
-  nets route without double spacing, so the longest clock detour fell from 440 to 114 um, and two
-  repair rounds, each in a session of its own with the strip's port buffers held, end the global route
-  at +12.1 ps setup and +15.3 ps hold at FF on the spread placement (run 015; run 012 ended at
-  -1,259.5 and -340.8 ps).
 - The top's supply: four rows of bumps on a 24 um pitch, centred, each feeding the M9 straps under its
-  whole pad, and M8 and M9 straps of 2.0 um. The top drops 1.15% on VDD and 1.12% on VSS at sign-off,
-  within its 1.4% share (runs 016 and 017; 1.68% and 1.30% in run 015, 2.07% and 3.45% in run 014).
-- Insertion and skew over every core_clk flop of both levels are within 595 ps and 100 ps at SS and
-  FF (flat timing: 386.1 to 436.2 ps and 50.1 ps at SS, 225.5 to 254.1 ps and 28.6 ps at FF), hold is
-  met at both corners, and the top's whole sign-off run passes 22 checks: the lock, design, size,
-  structure, equivalence, crossing, grid, placement, parasitic, corner, macro, bench, power, clock,
-  constraint, exception, SDC, IR, coverage, gate-level, RTL and mutant checks (run 017).
-- The band's span east of the first bank column and the blocks beside the bank columns route clean
-  once the span is held to 52% and every bank's register block to 45% in global placement (runs 016
-  and 017).
-- `signoff run --release` gives SIGNOFF PASS on both partition configurations, the stock kit (29
-  passed) and the updated one (30 passed); the top's release run fails, since it has no routed
-  database (run 013).
+  whole pad, and M8 and M9 straps of 2.0 um; the grid's sliver vias at the banks' pin gaps are removed
+  (run 018).
 - The kit-update script writes the updated platform (capacitance of M1 to M7 in the RC settings and
   the extraction rules, 133 banned cells set dont_use). The partition's ECO on it replaces the 9
   AOI221x1, changes 20 cells and signs off, and its hand-off views are built (run 011,
-  doc/kit_update.rst).
-- The partition's hand-off views (`make handoff-lane`): GDS, LEF, Liberty and SPEF per corner, netlist,
-  and its func and shift SDC resolved so that they read in plain `sta`, checked against the flow SDC.
-  `make handoff-top` writes the same set for the top, built from run 017's database (doc/integration.rst).
+  doc/kit_update.rst). The top's ECO on the repaired top reads the ECO'd partition's abstract, replaces its five banned AOI221x1, changes 27 cells (0.20%, make check-eco-top), routes clean, and passes 29 checks of its sign-off run, among them DRC, LVS, slew, hold, IR, the frozen comparison and the macros check (run 018).
+- `signoff run --release` gives SIGNOFF PASS on both partition configurations, the stock kit (29
+  passed) and the updated one (30 passed) (run 013).
+- The hand-off views of both levels (`make handoff-lane`, `make LANE_VIEW_SOURCE=routed handoff-top`):
+  GDS, LEF, Liberty and SPEF per corner, netlist, and the func and shift SDC resolved so that they read
+  in plain `sta`, checked against the flow SDC; the top's from run 018's repaired database
+  (doc/integration.rst).
 
 Open, each listed in signoff/pending with its figure:
 
-- The top's detailed route, after four attempts. The packed placement (run 014) stalled at 20,201
-  violations, the spread placement at 1,090 after seven passes (run 015), the span east of the first
-  column held to 52% at 2,566 after six (run 016), and every bank block held at 45% at 537 after nine
-  (run 017), where the route stage now stops. Every violation left lies over the third bank column in
-  the band, where 433 nets cross (241 and 285 at the first two columns) and only M6 runs east-west
-  between the bank grid's strap pairs: the placer puts the output stage east of that column, so the
-  read data of banks 0 to 2 and the pixel data cross it. Moving the output stage or spreading the
-  crossings over the banks' lower parts is the next attempt; derating M6 over the columns with the
-  global router's region adjustment raised its M6 capacity instead and was dropped (run 017).
-- On that route the top's sign-off run leaves DRC (77 shapes, 14 of them V7 cuts at the north end of
-  bank 2's M7 VDD strap, which the grid ends 32 nm into the M8 strap, as at banks 0 and 3), LVS (3 shorts, one of them
-  VDD to VSS through bank 1's read data), setup (-59.8 ps at SS on 19 endpoints from the pixel FIFO's
-  read bank to the output buffer's flags) and slew (48 pins at SS, worst 378.6 ps) open, and the
-  record, since runs/signoff.csv still holds run 008's figures of the old outline.
+- The kit update's what-if on the repaired top reads -6.3 ps of setup at SS (+14.4 ps on the stock
+  kit): the repair keeps 10 ps of setup margin and the update costs 20.7 ps, so the top keeps no setup
+  margin before its ECO. The partition's what-if costs 0.8 ps.
+- The top's ECO under the kit update misses setup by 3.1 ps at SS on 3 of 5,154 endpoints, from bank
+  0's read data register to the pacer's credit count (sign-off and flat timing, run 018): its repair
+  met setup by +11.5 ps on the estimated route, the route from the guides lost 14.6 ps, and the stage
+  has no second repair round on its routed result. `signoff run signoff/dprx_eco.toml` gives SIGNOFF
+  FAIL with 29 passed and only the slack check failed. Run 017's ECO ended at -3.3 ps on the same path.
 - With Mvid rounded down at 4K24 on HBR3 the pacer falls behind about 1.5 cycles a line; a whole frame
   would overflow the FIFO near line 2,000. The test passes over the six lines the bench runs, and the
   pacer is not changed.
 - The bank read-enable mutant is caught only by the second top bench, which a release run does not count.
-- The top's ECO under the kit update (run 017): no banned cell left, 31 of 13,855 cells changed
-  (0.22%, make check-eco-top), setup at SS -3.3 ps and hold +15.6 ps at FF by the stage's own timing
-  with the updated extraction, and 398 routing violations after its route, on which the stage stops
-  (FLW-0981) once it has written its database. `signoff run signoff/dprx_eco.toml` gives SIGNOFF FAIL
-  with 24 passed: routing, DRC (57 shapes), LVS (8 shorts), setup (-3.3 ps at SS on 2 endpoints),
-  slew (73 pins), the record, and the macros check, since the ECO'd top keeps the partition's start
-  abstract while the configuration reads the ECO'd partition's LEF. Flat timing on the ECO'd netlists
-  misses setup by 3.3 ps at SS on the same 2 endpoints and meets hold and the insertion and skew
-  limits (385.0 to 435.1 ps, 50.1 ps at SS). The top's release runs were not run.
+- `signoff run --release` was not run on the top's two configurations in this round, for lack of time after the sign-off runs; the release verdicts on record are the partition's (run 013).
 
 ## Layout of the repository
 
