@@ -13,6 +13,7 @@ TOP_BACKEND_RUN = $(TOP_RUN) NUM_CORES=$(TOP_BACKEND_THREADS) CORNERS='slow fast
   'FAST_LIB_FILES=$$(BC_NLDM_LIB_FILES) $$(subst _WC.lib,_BC.lib,$$(ADDITIONAL_LIBS))'
 TOP_REPORTS := $(BUILD)/top/reports/asap7/dprx/base
 TOP_STAGE_TCL := flow/common/load.tcl flow/lane/reports.tcl flow/top/reports.tcl
+include flow/top/eco_margins.mk
 
 .PHONY: cts-top grt-top route-top finish-top gds-top final-top eco-top whatif-top
 
@@ -60,8 +61,9 @@ TOP_FINAL_RESULTS := $(BUILD)/top/results/asap7/dprx/repair
 TOP_FINAL_REPORTS := $(BUILD)/top/reports/asap7/dprx/repair
 TOP_FINAL_RUN = $(TOP_BACKEND_RUN) FLOW_VARIANT=repair
 
-$(TOP_FINAL_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb $(call stamp,flow/common/eco.tcl $(TOP_STAGE_TCL) $(TOP_SDC))
-	DPRX_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) DPRX_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) DPRX_LEVEL=top \
+$(TOP_FINAL_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb \
+    $(call stamp,flow/common/eco.tcl flow/top/eco_margins.mk $(TOP_STAGE_TCL) $(TOP_SDC))
+	DPRX_ECO_SETUP_MARGIN=$(TOP_REPAIR_SETUP_MARGIN) DPRX_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) DPRX_LEVEL=top \
 	  DPRX_ECO_REPAIR_DESIGN=1 DPRX_ECO_START=$(abspath $(TOP_RESULTS))/6_final.odb \
 	  DPRX_ECO_ROUTE_THREADS=$(TOP_ROUTE_THREADS) \
 	  $(TOP_FINAL_RUN) RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
@@ -86,8 +88,9 @@ TOP_ECO_RESULTS := $(BUILD)/top/results/asap7/dprx/$(ECO_VARIANT)
 eco-top: $(BUILD)/top/$(ECO_VARIANT).odb $(BUILD)/top/$(ECO_VARIANT).gds
 
 $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_FINAL_RESULTS)/6_final.odb $(ECO_PLATFORM).done $(LANE_ECO_HANDOFF_VIEWS) \
-    $(call stamp,flow/common/eco.tcl $(TOP_STAGE_TCL) $(TOP_SDC))
-	$(ECO_ENV) $(call eco_spef_env,$(BUILD)/signoff/dprx/parasitics) DPRX_LEVEL=top DPRX_ECO_REPAIR_DESIGN=1 \
+    $(call stamp,flow/common/eco.tcl flow/top/eco_margins.mk $(TOP_STAGE_TCL) $(TOP_SDC))
+	$(ECO_ENV) DPRX_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	  $(call eco_spef_env,$(BUILD)/signoff/dprx/parasitics) DPRX_LEVEL=top DPRX_ECO_REPAIR_DESIGN=1 \
 	  DPRX_ECO_START=$(abspath $(TOP_FINAL_RESULTS))/6_final.odb \
 	  DPRX_ECO_ROUTE_THREADS=$(TOP_ROUTE_THREADS) \
 	  $(TOP_BACKEND_RUN) LANE_VIEWS=$(abspath $(LANE_ECO_HANDOFF)) $(ECO_FLOW_ARGS) \
