@@ -167,10 +167,15 @@ through the pixel FIFO's multiplexer and the output stage into the pacer's credi
 repaired global route had stood at +3.7 ps (run 018). A repair stage runs the ECO script
 (``flow/common/eco.tcl``, see :doc:`kit_update`) on the routed database with the installed kit and no
 banned cell: it extracts the route with the platform's rules, repairs slew and capacitance with 10% of
-margin, then setup and hold with 10 ps of margin each, routes every signal net again from its guides at the route stage's pass limit and
-thread count, and fills. Its database (``repair/6_final.odb``) is the top's final one: sign-off, the
-hand-off views, the kit update's what-if and the kit update's ECO all read it. The slew repair
-comes first because some of the unpacker's long write data nets to banks 0 and 1 leave the 320 ps slew
+margin, then setup with 40 ps of margin and hold with 10 ps, routes every signal net again from its
+guides at the route stage's pass limit and thread count, and fills. The setup margin
+(``TOP_REPAIR_SETUP_MARGIN`` in ``flow/top/eco_margins.mk``) covers the kit update's cost and the
+route's loss against the repair's estimate: on run 018's repair the update cost 20.7 ps at SS, and the
+ECO's route came out 14.6 ps worse than its estimate, because the repair gives the nets it makes or
+changes no parasitics. At 10 ps of margin the repaired top kept +14.4 ps and read -6.3 ps under the
+update (run 018); at 40 ps it keeps +46.1 ps and reads +27.8 ps under the update (run 019). Its
+database (``repair/6_final.odb``) is the top's final one: sign-off, the hand-off views, the kit
+update's what-if and the kit update's ECO all read it. The slew repair comes first because some of the unpacker's long write data nets to banks 0 and 1 leave the 320 ps slew
 limit once routed: 12 pins at SS on the route stage's result (worst 403.3 ps) and 13 after a repair of
 setup and hold alone (worst 382.6 ps, run 018). Fill, extraction and
 the GDS follow the ECO stage's own steps. The GDS merges the partition's GDS from the hand-off views.
@@ -179,13 +184,14 @@ Results
 -------
 
 ======================================  ======================================================
-Routed and repaired top, run 018        Value
+Routed and repaired top, run 019        Value
 ======================================  ======================================================
-setup slack SS, FF (sign-off)           +14.4 ps, +210.6 ps (flat timing at FF)
-hold slack FF (sign-off)                +10.6 ps
-core_clk, every flop of both levels     370.9 to 414.4 ps, skew 43.5 ps at SS (flat timing)
-placed cells (sign-off count)           13,724, of which 2,008.1 um2 of cells
-detailed router violations              0 after seven passes; the repair's route 0 after ten
+setup slack SS, FF                      +46.1 ps (sign-off), +223.2 ps (flat timing at FF)
+hold slack FF (sign-off)                +9.6 ps
+core_clk, every flop of both levels     362.3 to 415.0 ps, skew 52.6 ps at SS (flat timing)
+cell area (sign-off)                    2,008.2 um2
+detailed router violations              0 after seven passes; the repair's route 0 after eight
+kit update's what-if, SS setup          +27.8 ps
 sign-off                                SIGNOFF PASS, 29 checks passed
 ======================================  ======================================================
 

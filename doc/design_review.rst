@@ -221,7 +221,7 @@ stay open until the runs and tests that cover them have passed on the revised fl
        entries, so one entry still leaves every cycle.
      - top bench runs ``ready`` (stall and full rate) and ``saturate``, case ``overflow``; top
        placement timing on the bank paths; run 010
-     - closed: the top bench passes with the full_rate case (800 entries in 800 cycles) and the FIFO, stall, overflow and saturating runs, also in the top's sign-off run (run 018); on the routed and repaired top, setup is met at SS (+14.4 ps at sign-off, run 018), the worst path running from bank 0's read data register through the multiplexer and the output stage into the pacer
+     - closed: the top bench passes with the full_rate case (800 entries in 800 cycles) and the FIFO, stall, overflow and saturating runs, also in the top's sign-off run (run 018); on the routed and repaired top, setup is met at SS (+14.4 ps at sign-off in run 018, +46.1 ps in run 019 with the repair stage's 40 ps margin), the worst path running from bank 0's read data register through the multiplexer and the output stage into the pacer
    * - F3
      - Unturned (R0), a bank's read data pins lie in its lowest 9 um, 15 to 24 um below the band and
        beside a partition, and bank 2's pins face away from the output stage.
@@ -239,4 +239,4 @@ stay open until the runs and tests that cover them have passed on the revised fl
        corner. The partitions get a tree of three buffers beside the columns, and trim buffers match
        the arms (:doc:`backend_top`).
      - flat timing check, skew at SS and FF; sign-off clocks; run 010
-     - closed: on the routed and repaired top (run 018), flat timing puts every core_clk flop of both levels at 370.9 to 414.4 ps with 43.5 ps of skew at SS and 210.5 to 241.1 ps with 30.6 ps at FF, setup and hold are met at both corners (+14.4 ps setup at SS, +10.6 ps hold at FF), and sign-off's clocks check passes
+     - closed: on the routed and repaired top (run 019), flat timing puts every core_clk flop of both levels at 362.3 to 415.0 ps with 52.6 ps of skew at SS and 206.9 to 241.6 ps with 34.7 ps at FF, setup and hold are met at both corners (+46.1 ps setup at SS, +8.6 ps hold at FF), and sign-off's clocks check passes (run 018: 370.9 to 414.4 ps, 43.5 ps of skew)

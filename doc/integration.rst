@@ -5,8 +5,8 @@ The block is placed in the SoC as one hard macro, the top ``dprx``. It contains 
 hardened partition ``dprx_lane`` in a row along its south edge, where the PHY abuts, and the pixel
 port on its north edge faces the scaler. The SoC carries two such blocks. Figures below are read from
 the partition's hand-off views (run 009), from the top's floorplan database (run 010) and from the
-locked limits, and each names its source. The top's views come from run 018's routed and repaired
-top.
+locked limits, and each names its source. The top's views come from its routed and repaired top:
+run 019's repair stage, which keeps more setup margin, on run 018's route.
 
 Views
 -----
@@ -89,7 +89,7 @@ The specification allows 2% of static drop per rail inside the block, counted fr
 the drop in the bumps and the package is not part of it. The drops of the two levels add, and the
 limits share the 2% out as 0.6% inside a partition (``signoff/dprx_lane.limits.toml``) and 1.4% in
 the top's own grid (``signoff/dprx.limits.toml``). Each SRAM macro is counted at 1.5 mW. The partition drops 0.38%
-(run 009, an estimate, because it rests on that macro power). At the top's sign-off (run 018) the
+(run 009, an estimate, because it rests on that macro power). At the top's sign-off (run 019) the
 top's grid dropped 1.15% on VDD and 1.12% on VSS, within its share, with each partition counted at the
 18.06 mW of its own run and 104.74 mW for the block.
 
@@ -115,9 +115,10 @@ from 167.0 to 208.2 ps, and dprx_lane_insertion.txt gives the mean late arrival 
 203.3 ps (run 009). Its link_clk tree runs from 134.8 to 165.5 ps. The top's core_clk latency, from
 its pin to the partitions' pins and to its own registers, is carried by the max_clock_tree_path and
 min_clock_tree_path arcs of core_clk in dprx_WC.lib and dprx_BC.lib. The insertion and skew over both
-levels are reported by ``make check-flat-timing``. On the top of run 018 every core_clk flop of both
-levels is reached 370.9 to 414.4 ps after the pin at SS (mean 392.4 ps, 43.5 ps of skew) and 210.5 to
-241.1 ps at FF (30.6 ps), and sign-off's clock latency figure is 368.0 ps.
+levels are reported by ``make check-flat-timing``. On the top of run 019 every core_clk flop of both
+levels is reached 362.3 to 415.0 ps after the pin at SS (52.6 ps of skew) and 206.9 to 241.6 ps at FF
+(34.7 ps). On run 018's top, before the repair stage's larger margin, the range was 370.9 to 414.4 ps
+at SS (43.5 ps) and sign-off's clock latency figure 368.0 ps.
 
 Port budgets
 ------------

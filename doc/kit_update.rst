@@ -105,7 +105,8 @@ Variable                Default    Meaning
 ======================  =========  ================================================================
 ``KIT_UPDATE``          empty      1 runs on ``build/platform/asap7_update`` with its banned cells
 ``ECO_HOLD_MARGIN``     10         hold margin of the repair, in ps
-``ECO_SETUP_MARGIN``    10         setup margin of the repair, in ps
+``ECO_SETUP_MARGIN``    10         setup margin of the repair, in ps; the top's stages take theirs
+                                   from ``flow/top/eco_margins.mk``
 ``ECO_BANNED``          empty      file of banned masters, the update's list under ``KIT_UPDATE``
 ======================  =========  ================================================================
 
@@ -331,3 +332,28 @@ The five AOI221x1 became AO221x1 and an inverter each, the slew repair added 15 
 and two cells were resized for setup. The repair's estimate before the route was +11.5 ps; the route
 from the guides, 7,799 violations in its first pass and 0 in its ninth, left -3.1 ps. The start's
 partition abstract was replaced by the ECO'd partition's (``FLW-0967``).
+
+The top's two stages therefore keep more setup margin than the partition's, set in
+``flow/top/eco_margins.mk``, which both stages read as an input: the repair stage on the installed kit
+40 ps, so that the top keeps positive slack under the update before its ECO (the update cost 20.7 ps
+and the ECO's route lost 14.6 ps against its estimate in run 018), and the ECO under the kit update 25
+ps, the route's loss and 10 ps. The repair gives the nets it makes or changes no parasitics, since
+their wires are destroyed before the route, so its estimate is best on exactly the nets it touched.
+Run 019 ran both on run 018's route. Extracted with the updated rules, the start reads +27.8 ps of
+setup at SS (+46.1 ps on the installed kit, a cost of 18.3 ps).
+
+==================================  ==================  ==================
+Figure                              Start (run 019)     ECO (run 019)
+==================================  ==================  ==================
+setup, slow corner (flow)           +27.8 ps            +24.1 ps
+hold, fast corner (flow)            +9.3 ps             +9.2 ps
+changed (added, resized, moved)                         26 (20, 6, 0), 0.19%
+banned instances                    5                   0
+router violations                   0                   0
+==================================  ==================  ==================
+
+The five AOI221x1 became AO221x1 and an inverter each, the slew repair added 14 buffers and resized one
+cell, setup repair found no endpoint under its 25 ps margin, and hold repair added one buffer. The route
+from the guides fell from 7,691 violations to 0 in seven passes. The ECO's sign-off run
+(``signoff/dprx_eco.toml``) and flat timing on its netlists did not end before the machine running
+them was replaced: the ECO'd top is not signed off.

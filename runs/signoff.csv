@@ -2,19 +2,19 @@ name,figure,value
 dprx,bench_lane_symbols_per_cycle,1
 dprx,bench_traffic_end_ns,7043
 dprx,bench_traffic_start_ns,3861
-dprx,cell_area_um2,2008.13
+dprx,cell_area_um2,2008.16
 dprx,core_area_um2,32248.6
 dprx,die_area_um2,32765.6
 dprx,excepted_endpoints,2488
 dprx,exceptions,14
-dprx,hold_slack_ns,0.010583
+dprx,hold_slack_ns,0.009552
 dprx,max_delays_ns,13.4125
 dprx,period_ns,0.9434
-dprx,power_mw,104.744
-dprx,setup_slack_ns,0.014386
+dprx,power_mw,104.743
+dprx,setup_slack_ns,0.046072
 dprx,synth_cells,11174
 dprx,timed_endpoints,10590
-dprx,wire_length_um,145625
+dprx,wire_length_um,145646
 dprx_eco,bench_lane_symbols_per_cycle,1
 dprx_eco,bench_traffic_end_ns,7043
 dprx_eco,bench_traffic_start_ns,3861

@@ -1,0 +1,138 @@
+Run 019: setup margins that cover the kit update and the route
+==============================================================
+
+Run 018's top signed off on the installed kit, but its ECO under the kit update missed setup by 3.1 ps
+at SS on 3 endpoints. Run 018 measured two losses that the repair's 10 ps of setup margin did not
+cover:
+
+- The kit update costs the repaired top 20.7 ps of setup at SS (``make whatif-top``: +14.4 ps on the
+  installed kit, -6.3 ps under the update), so the top kept no setup margin before its ECO.
+- The ECO's repair estimated +11.5 ps, and its route from the guides left -3.1 ps: a loss of 14.6 ps.
+  The repair times the nets it makes or changes without parasitics (their wires are destroyed before
+  the route, and the estimate gives them none), so the routed result is worse than the estimate on
+  exactly the nets that the repair touched.
+
+This run raises the two margins, and changes nothing else. ``flow/top/eco_margins.mk`` sets the setup
+margin of the top's repair stage to 40 ps (the update's 20.7 ps and the route's 14.6 ps, with room) and
+that of the top's ECO under the kit update to 25 ps (the route's loss and 10 ps). Both stages read the
+file's content as an input, so make redid the repair stage and every stage after it, on run 018's
+route; nothing before the repair changed. The partition is run 016's. The figures below were taken
+from the logs and reports of commit 4ea212c's build (``make LANE_VIEW_SOURCE=routed final-top
+handoff-top``, then the runs named), on a machine that was replaced before the last runs ended; its
+logs are not kept.
+
+Repair stage
+------------
+
+On the routed top (setup -26.4 ps at SS on 10 endpoints, as in run 018) the stage repaired slew first:
+14 pins over the limit, 14 buffers on 17 nets. Setup repair with 40 ps of margin then resized 8 cells
+(2 to a larger drive, 6 to a faster Vt) and added 1 buffer, for an estimated +48.2 ps. Hold repair with
+10 ps of margin found nothing to do. The route from the guides (14 threads) fell from 7,584 violations
+in its first pass to 1,290, 978, 81, 22, 22, 4 and 0 in its eighth. The stage's report:
+
+======  =====  ====================  ==================  ==================
+Corner  Check  Routed top, run 018   Run 018's repair    Run 019's repair
+======  =====  ====================  ==================  ==================
+SS      setup  -26.4 ps              +14.4 ps            +46.1 ps
+SS      hold   +44.1 ps              +44.8 ps            +37.4 ps
+FF      setup  +212.7 ps             +217.0 ps           +226.2 ps
+FF      hold   +10.8 ps              +10.6 ps            +9.6 ps
+======  =====  ====================  ==================  ==================
+
+The routed result gave back 2.1 ps of the estimate's 48.2 ps. FF hold ends 0.4 ps under the 10 ps
+margin after the route, and met.
+
+Sign-off
+--------
+
+``signoff run signoff/dprx.toml --record -j 4`` on the repaired database::
+
+   SIGNOFF PASS dprx: 29 passed
+
+Its figures, as written to runs/signoff.csv: setup_slack_ns=0.046072, hold_slack_ns=0.009552,
+cell_area_um2=2008.16, wire_length_um=145646, power_mw=104.743, die_area_um2=32765.6. The worst setup
+path runs from bank 0's read data register (``u_pixel_bank0/read_data[63]``) to the pacer's phase
+(``u_pacer/phase[2]``); the worst hold path at FF is the scan input of ``u_regs/gen_counter[2]`` from
+``u_regs/response_data[9]``. Output hold +39.2 ps, DRC clean on the 71 of 352 windows that the deck
+sampled, static IR 1.152% on VDD and 1.118% on VSS (estimates), core_clk port-register skew 10.2 ps at
+SS and 19.5 ps at FF, clock slew 55.9 ps at TT.
+
+Flat timing on the sign-off netlists and parasitics (``make LANE_VIEW_SOURCE=routed
+check-flat-timing``), PASS at both corners:
+
+==========================  ===================  ===================
+Figure                      SS                   FF
+==========================  ===================  ===================
+setup WNS                   +46.1 ps             +223.2 ps
+hold WNS                    +42.3 ps             +8.6 ps
+core_clk, every flop        362.3 to 415.0 ps,   206.9 to 241.6 ps,
+                            skew 52.6 ps         skew 34.7 ps
+top flops                   377.1 to 415.0 ps
+partition flops             362.3 to 405.6 ps
+pixel FIFO banks            330.3 to 386.1 ps    194.3 to 227.2 ps
+==========================  ===================  ===================
+
+Skew over both levels grows from 43.5 to 52.6 ps at SS (run 018), within the 100 ps limit: the
+earliest partition flop now arrives at 362.3 ps against 370.9 ps, and the latest top flop at 415.0 ps
+against 414.4 ps. The cause of the partition's earlier arrival, after a stage that changed no clock
+cell, was not traced.
+
+Kit-update what-if
+------------------
+
+``make whatif-top`` on the repaired database:
+
+======  =====  ==================  ==================  =======
+Corner  Check  Installed kit       Updated kit         Change
+======  =====  ==================  ==================  =======
+SS      setup  +46.1 ps            +27.8 ps            -18.3
+FF      hold   +9.6 ps             +9.3 ps             -0.3
+======  =====  ==================  ==================  =======
+
+The top now keeps 27.8 ps of setup margin before its ECO (run 018: -6.3 ps), and the partition's
+what-if still costs 0.8 ps (run 009).
+
+ECO under the kit update
+------------------------
+
+``make LANE_VIEW_SOURCE=routed KIT_UPDATE=1 eco-top`` with 25 ps of setup margin: the five AOI221x1
+(four SLVT, one RVT) became AO221x1 and INVx2 each, the slew repair added 14 buffers and resized 1
+cell, setup repair found no endpoint under the margin, and hold repair added 1 buffer. The route from
+the guides fell from 7,691 violations to 1,293, 1,011, 47, 21, 21 and 0 in its seventh pass. The
+stage's report, with the updated extraction:
+
+======  =====  ==================  ==================
+Corner  Check  Start (updated)     ECO
+======  =====  ==================  ==================
+SS      setup  +27.8 ps            +24.1 ps
+SS      hold                       +36.3 ps
+FF      setup                      +224.8 ps
+FF      hold   +9.3 ps             +9.2 ps
+======  =====  ==================  ==================
+
+No banned cell is left and the route has no violation. ``make KIT_UPDATE=1 check-eco-top``: PASS, 26
+cells changed (20 added, 6 resized, 0 moved), 0.19% of the start's cells against the 10% limit, 0
+banned left.
+
+Partition runs
+--------------
+
+On the same machine, ``signoff run --release`` gave SIGNOFF PASS on ``signoff/dprx_lane.toml`` (29
+passed) and ``signoff/dprx_lane_eco.toml`` (30 passed), each with its own ``--out``. A ``make signoff``
+from a fresh clone of commit 4ea212c gave SIGNOFF PASS at dprx_lane (29 passed, every figure equal to
+the recorded ones) and at dprx_lane_eco (30 passed), and SIGNOFF FAIL at dprx on the record check alone
+(29 others passed): that clone's runs/signoff.csv did not yet hold the figures that the ``--record``
+run above had written. Its later steps did not run before the machine was replaced.
+
+Not run
+-------
+
+These runs were started and did not end before the machine was replaced, and are not run:
+
+- ``signoff run signoff/dprx_eco.toml``, the sign-off of the top's ECO under the kit update;
+- flat timing on the ECO'd netlists, which reads that run's parasitics;
+- ``signoff run --release`` on ``signoff/dprx.toml`` and ``signoff/dprx_eco.toml``.
+
+The top's ECO under the kit update is therefore not signed off, although its stage report meets setup
+and hold at both corners. The layout picture is run 018's: this run added 15 cells to that database
+and rerouted its signal nets, and no new picture was taken.

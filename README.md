@@ -11,42 +11,45 @@ configuration, error counters and the MSA.
 
 **Status: both levels are built on the 3:1 outline and signed off on the installed kit. The partition
 has been signed off since run 009, and its ECO under the kit update since run 011. The top routes clean
-since run 018, with its output stage fenced under the pixel pins and its unpacker east of the third
-bank column, and a repair stage on the routed top meets setup, hold and slew: its whole sign-off run
-gives SIGNOFF PASS with 29 checks passed (setup +14.4 ps at SS, hold +10.6 ps at FF, DRC and LVS clean,
-IR 1.15% and 1.12%), and flat timing over both levels passes at SS and FF. The ECO'd design under the
-kit update is not signed off: the top's ECO replaces every banned cell and changes 0.20% of the cells,
-but misses setup by 3.1 ps at SS on 3 endpoints, its only failed check. This is release 1.0 (tag v1.0);
-the figures below are from run 018 (commit 7b558dc's scripts, built by make).**
+since run 018, and its repair stage on the routed top now keeps 40 ps of setup margin (run 019): its
+whole sign-off run gives SIGNOFF PASS with 29 checks passed (setup +46.1 ps at SS, hold +9.6 ps at FF,
+DRC and LVS clean, IR 1.15% and 1.12%), flat timing over both levels passes at SS and FF, and under
+the kit update it keeps +27.8 ps of setup before its ECO. The top's ECO under the kit update replaces
+every banned cell, changes 0.19% of the cells, routes clean and meets setup (+24.1 ps at SS) and hold
+(+9.2 ps at FF) by its own extraction, but its sign-off run and flat timing on its netlists did not
+end, so the ECO'd design is not signed off at the top. Tag v1.0 marks commit b3dcb09 (run 018's
+figures); the figures below are from run 019, commit 4ea212c's scripts, built by make on run 018's
+route, unless a row names another run.**
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Outline | 3:1, die 32,800 um2 or less, partition 5,950 um2 or less | die 312.768 x 104.760 um (W/H 2.986, 32,766 um2, read by the top's sign-off run), partition 66.096 x 89.370 um (5,907 um2, read by sign-off) | 009, 018 | met at both levels |
 | Starting utilization | 54% partition, 52% top | 53.9% partition, 52.5% top over the band, strip and bank columns (floorplan check) | 009, 010 | met |
-| core_clk at SS, 0.63 V, 100 C | 943.4 ps | partition +12.8 ps; top +14.4 ps (sign-off) | 009, 018; 7b558dc | met at both levels |
-| Hold at FF, 0.77 V, 0 C | 0 ps or more | partition +13.9 ps; top +10.6 ps (sign-off) | 009, 018; 7b558dc | met at both levels |
-| core_clk insertion, skew, every flop of both levels | 595 ps, 100 ps | 370.9 to 414.4 ps, skew 43.5 ps at SS; 210.5 to 241.1 ps, 30.6 ps at FF (flat timing) | 018; 7b558dc | met |
+| core_clk at SS, 0.63 V, 100 C | 943.4 ps | partition +12.8 ps; top +46.1 ps (sign-off) | 009, 019; 4ea212c | met at both levels |
+| Hold at FF, 0.77 V, 0 C | 0 ps or more | partition +13.9 ps; top +9.6 ps (sign-off) | 009, 019; 4ea212c | met at both levels |
+| core_clk insertion, skew, every flop of both levels | 595 ps, 100 ps | 362.3 to 415.0 ps, skew 52.6 ps at SS; 206.9 to 241.6 ps, 34.7 ps at FF (flat timing) | 019; 4ea212c | met |
 | Decode latency | 24 cycles or fewer | 15 cycles at FEC_DECODERS = 2 and 1 | lane bench `latency` | met |
 | Throughput | 1 symbol per lane per core cycle | 1.0 at both levels | benches `saturate` | met |
 | Pixel output rate | one entry a cycle with pix_ready high | 800 entries in 800 cycles | top review case `full_rate` | met |
 | Cells (planned, ceiling) | 22,000 / 14,000 (44,000 / 28,000) | 17,412 / 11,251 synthesized; 19,475 placed in the routed partition, 13,724 in the routed top (sign-off counts) | 009, 018 | within the ceiling |
 | SLVT share per level | 32% or less | 0% partition (routed) | 009 | met at the partition |
-| Static IR drop per rail | 0.6% partition, 1.4% top | 0.38% partition; top VDD 1.15%, VSS 1.12% (sign-off) | 009, 018; 7b558dc | estimate; met at both levels |
+| Static IR drop per rail | 0.6% partition, 1.4% top | 0.38% partition; top VDD 1.15%, VSS 1.12% (sign-off) | 009, 019; 4ea212c | estimate; met at both levels |
 | Coverage, lines and branches | 90% | partition 100% / 99.6%; top 99.1% / 98.6% (sign-off) | 009, 018 | met |
-| DRC, LVS | no class beyond a stock block's | partition clean (DRC on 36 of 63 windows, as the command samples); top clean (DRC on 71 of 352 windows, as the command samples), LVS clean | 009, 018; 7b558dc | met at both levels |
-| Slew | 320 ps at every corner | partition met; top met at every corner after the repair stage's slew repair (13 pins over at SS without it) | 009, 018; 7b558dc | met at both levels |
-| Kit update (wire capacitance +10% M1 to M3, +6% M4 to M7) | setup margin kept | partition -0.8 ps before its ECO, +84.8 ps after it; top -6.3 ps before its ECO (make whatif-top), -3.1 ps after it (sign-off) | 009, 011, 018; 7b558dc | met at the partition; the top keeps no margin before its ECO and misses by 3.1 ps after it |
-| ECO: banned cells, changed share | none left, 10% or less per level | partition: 9 AOI221x1 before, 0 after, 20 of 19,475 cells changed (0.10%), SIGNOFF PASS on the updated platform; top: 5 AOI221x1 before, 0 after, 27 of 13,724 cells changed (0.20%, make check-eco-top) | 011, 016, 018; 7b558dc | banned cells and share met at both levels; the top's ECO misses setup by 3.1 ps |
+| DRC, LVS | no class beyond a stock block's | partition clean (DRC on 36 of 63 windows, as the command samples); top clean (DRC on 71 of 352 windows, as the command samples), LVS clean | 009, 019; 4ea212c | met at both levels |
+| Slew | 320 ps at every corner | partition met; top met at every corner after the repair stage's slew repair (13 pins over at SS without it, run 018) | 009, 019; 4ea212c | met at both levels |
+| Kit update (wire capacitance +10% M1 to M3, +6% M4 to M7) | setup margin kept | partition -0.8 ps before its ECO, +84.8 ps after it; top +27.8 ps before its ECO (make whatif-top), +24.1 ps after it (the ECO stage's report) | 009, 011, 019; 4ea212c | met at the partition and by the top's stage reports; the top's ECO sign-off run did not end |
+| ECO: banned cells, changed share | none left, 10% or less per level | partition: 9 AOI221x1 before, 0 after, 20 of 19,475 cells changed (0.10%), SIGNOFF PASS on the updated platform; top: 5 AOI221x1 before, 0 after, 26 cells changed (0.19%, make check-eco-top) | 011, 016, 019; 4ea212c | met at both levels; the top's ECO is not signed off |
 
 Figures come from the runs in [runs/](runs/index.rst). Run 009 is the partition, built and signed off
 from commit ecca15b's scripts on the RTL of 70206ce (no partition RTL or flow script that its build
 reads has changed since; the ECO script's changes for the top leave the partition's ECO as it was),
 run 011 the partition's ECO under the kit update, run 016 the partition and its ECO rebuilt by make on
-a new machine with the same figures, and run 018 the top, built by make from commit 7b558dc's scripts
-on the routed partition's views (the repair and the ECO routed on 10 and 8 threads, where a build from
-scratch takes 14), repaired, handed off and signed off, with flat timing, the what-if and the ECO under
-the kit update on the same database. Every timing figure rests on the pixel FIFO macro's typical-only
-view, and every power and IR figure is an estimate.
+a new machine with the same figures, run 018 the top's route, built by make from commit 7b558dc's
+scripts on the routed partition's views, and run 019 the top's repair stage with 40 ps of setup margin
+on that route and every stage after it, built by make from commit 4ea212c's scripts: hand-off,
+sign-off, flat timing, the what-if and the ECO under the kit update. Every timing figure rests on the
+pixel FIFO macro's typical-only view, and every power and IR figure is an estimate. The picture is run
+018's route before its repair; run 019 changed 15 cells of it and routed its signal nets again.
 
 ## What is closed and what is open
 
@@ -58,17 +61,27 @@ Closed:
   the banks, clock pins just west of the east column, each bank with its own M6 and M7 straps. The
   floorplan check passes at both levels.
 - The partition's whole sign-off run on the new outline (run 009), its own checks and what-if, and
-  the same figures again when the partition and its ECO were rebuilt by make on a new machine (run 016).
+  the same figures again when the partition and its ECO were rebuilt by make on a new machine (runs
+  016 and 019).
 - The top's route (run 018). The output stage and the pixel FIFO are fenced under the pixel pins and
   the unpacker east of the third bank column during global placement, which cuts the nets across that
   column from 438 to 240; the global route needs 6 extra iterations and 171.8 mm, and the detailed
   route falls from 7,792 violations to 0 in seven passes. Four earlier attempts (runs 014 to 017)
   stalled between 20,201 and 537 violations, all of them at last over that column.
-- The top's repair stage: the ECO script on the routed top, on the installed kit, repairs slew, setup
-  and hold and routes again (setup -26.4 to +14.4 ps at SS by the stage's timing, run 018); its
-  database is the final one. make deletes the target of a failed stage.
-- The top's whole sign-off run on the repaired database: SIGNOFF PASS with 29 checks passed (run 018): setup +14.4 ps at SS, hold +10.6 ps at FF, no router or DRC violation, LVS clean, every pin within the slew limit, clock skew 38.0 ps and latency 368.0 ps, port-register skew 19.4 ps, static IR 1.15% on VDD and 1.12% on VSS (estimates), 104.74 mW, coverage 99.1% of lines and 98.6% of branches, every mutant killed; runs/signoff.csv holds its figures.
-- Insertion and skew over every core_clk flop of both levels: 370.9 to 414.4 ps with 43.5 ps of skew at SS and 210.5 to 241.1 ps with 30.6 ps at FF, within 595 ps and 100 ps, and setup and hold met at both corners (flat timing, run 018).
+- The top's repair stage: the ECO script on the routed top, on the installed kit, repairs slew, then
+  setup with 40 ps of margin and hold with 10 ps, and routes again (setup -26.4 to +46.1 ps at SS by
+  the stage's timing, run 019); its database is the final one. The margin covers the kit update's cost
+  (18.3 ps) and the route's loss against the repair's estimate (14.6 ps in run 018's ECO). make
+  deletes the target of a failed stage.
+- The top's whole sign-off run on the repaired database: SIGNOFF PASS with 29 checks passed (run
+  019): setup +46.1 ps at SS, hold +9.6 ps at FF, no router or DRC violation, LVS clean, every pin
+  within the slew limit, port-register skew 10.2 ps at SS and 19.5 ps at FF, static IR 1.15% on VDD
+  and 1.12% on VSS (estimates), 104.74 mW; runs/signoff.csv holds its figures.
+- Insertion and skew over every core_clk flop of both levels: 362.3 to 415.0 ps with 52.6 ps of skew
+  at SS and 206.9 to 241.6 ps with 34.7 ps at FF, within 595 ps and 100 ps, and setup and hold met at
+  both corners (flat timing, run 019).
+- The kit update's what-if on the repaired top: +27.8 ps of setup at SS under the updated capacitance
+  (+46.1 ps on the installed kit), +9.3 ps of hold at FF (run 019).
 - Tests for the surviving mutants and the weaknesses found by reasoning: the review cases `bf_disparity`,
   `pm_hunt`, `slip_relock`, `full_rate` and `rounding`, and a second top bench that checks each bank is
   read only for its own entries. `pm_hunt` and `slip_relock` failed on the RTL and led to two fixes: the
@@ -81,29 +94,31 @@ Closed:
 - The kit-update script writes the updated platform (capacitance of M1 to M7 in the RC settings and
   the extraction rules, 133 banned cells set dont_use). The partition's ECO on it replaces the 9
   AOI221x1, changes 20 cells and signs off, and its hand-off views are built (run 011,
-  doc/kit_update.rst). The top's ECO on the repaired top reads the ECO'd partition's abstract, replaces its five banned AOI221x1, changes 27 cells (0.20%, make check-eco-top), routes clean, and passes 29 checks of its sign-off run, among them DRC, LVS, slew, hold, IR, the frozen comparison and the macros check (run 018).
+  doc/kit_update.rst).
 - `signoff run --release` gives SIGNOFF PASS on both partition configurations, the stock kit (29
-  passed) and the updated one (30 passed) (run 013).
+  passed) and the updated one (30 passed) (runs 013 and 019).
 - The hand-off views of both levels (`make handoff-lane`, `make LANE_VIEW_SOURCE=routed handoff-top`):
   GDS, LEF, Liberty and SPEF per corner, netlist, and the func and shift SDC resolved so that they read
-  in plain `sta`, checked against the flow SDC; the top's from run 018's repaired database
-  (doc/integration.rst).
+  in plain `sta`, checked against the flow SDC (doc/integration.rst).
 
-Open, each listed in signoff/pending with its figure:
+Open, each listed in signoff/pending with its figure unless said otherwise:
 
-- The kit update's what-if on the repaired top reads -6.3 ps of setup at SS (+14.4 ps on the stock
-  kit): the repair keeps 10 ps of setup margin and the update costs 20.7 ps, so the top keeps no setup
-  margin before its ECO. The partition's what-if costs 0.8 ps.
-- The top's ECO under the kit update misses setup by 3.1 ps at SS on 3 of 5,154 endpoints, from bank
-  0's read data register to the pacer's credit count (sign-off and flat timing, run 018): its repair
-  met setup by +11.5 ps on the estimated route, the route from the guides lost 14.6 ps, and the stage
-  has no second repair round on its routed result. `signoff run signoff/dprx_eco.toml` gives SIGNOFF
-  FAIL with 29 passed and only the slack check failed. Run 017's ECO ended at -3.3 ps on the same path.
+- The top's ECO under the kit update (run 019, 25 ps of setup margin) replaces its five banned
+  AOI221x1, changes 26 cells (0.19%, make check-eco-top), routes clean and meets setup (+24.1 ps at SS)
+  and hold (+9.2 ps at FF) by the stage's own extraction. Its sign-off run (`signoff run
+  signoff/dprx_eco.toml`) and flat timing on its netlists did not end before the machine running them
+  was replaced, so the ECO'd top is not signed off. Run 018's ECO, at 10 ps of margin, missed setup by
+  3.1 ps.
+- `signoff run --release` on the top's two configurations did not end in run 019 and was not run in
+  run 018; the release verdicts on record are the partition's (not in signoff/pending, since it is the
+  sign-off command's own run).
+- A `make signoff` from a clean checkout of commit 4ea212c passed at dprx_lane and dprx_lane_eco and
+  failed at dprx on the record check alone, because runs/signoff.csv did not yet hold run 019's
+  figures, which this commit adds; its later steps did not end (not in signoff/pending).
 - With Mvid rounded down at 4K24 on HBR3 the pacer falls behind about 1.5 cycles a line; a whole frame
   would overflow the FIFO near line 2,000. The test passes over the six lines the bench runs, and the
   pacer is not changed.
 - The bank read-enable mutant is caught only by the second top bench, which a release run does not count.
-- `signoff run --release` was not run on the top's two configurations in this round, for lack of time after the sign-off runs; the release verdicts on record are the partition's (run 013).
 
 ## Layout of the repository
 
