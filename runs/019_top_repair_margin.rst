@@ -124,6 +124,24 @@ the recorded ones) and at dprx_lane_eco (30 passed), and SIGNOFF FAIL at dprx on
 (29 others passed): that clone's runs/signoff.csv did not yet hold the figures that the ``--record``
 run above had written. Its later steps did not run before the machine was replaced.
 
+Rebuild on a new machine
+------------------------
+
+After the machine was replaced, make rebuilt everything from commit 7bf6e70 into an empty build
+folder, in the order that ``make signoff`` takes, with the stages that do not depend on each other
+run side by side:
+
+- ``make THREADS=8 final-lane handoff-lane``: the partition's route fell from 3,327 violations to 316,
+  198, 1 and 0, from the same 3,327 as run 009, and both resolved SDC files passed their check with 208 commands and
+  5,166 figures.
+- ``signoff run signoff/dprx_lane.toml -j 4``: SIGNOFF PASS dprx_lane, 29 passed, the record check
+  among them (setup_slack_ns=0.012783, hold_slack_ns=0.013856, cell_area_um2=2866.9,
+  wire_length_um=68004, power_mw=18.059, as recorded).
+- ``make THREADS=8 LANE_VIEW_SOURCE=routed final-top handoff-top``: the top's detailed route began
+  with 7,792, 1,317 and 1,102 violations, run 018's figures pass for pass.
+- ``make THREADS=8 KIT_UPDATE=1 eco-lane handoff-eco-lane``: the partition's ECO route began with
+  3,376 violations, run 011's figure.
+
 Not run
 -------
 

@@ -108,7 +108,8 @@ Open, each listed in signoff/pending with its figure unless said otherwise:
   and hold (+9.2 ps at FF) by the stage's own extraction. Its sign-off run (`signoff run
   signoff/dprx_eco.toml`) and flat timing on its netlists did not end before the machine running them
   was replaced, so the ECO'd top is not signed off. Run 018's ECO, at 10 ps of margin, missed setup by
-  3.1 ps.
+  3.1 ps. runs/signoff.csv still holds run 018's figures for dprx_eco, so a run of that
+  configuration without `--record` fails its record check until the ECO is signed off and recorded.
 - `signoff run --release` on the top's two configurations did not end in run 019 and was not run in
   run 018; the release verdicts on record are the partition's (not in signoff/pending, since it is the
   sign-off command's own run).
