@@ -25,10 +25,28 @@ Repair stage
 ------------
 
 On the routed top (setup -26.4 ps at SS on 10 endpoints, as in run 018) the stage repaired slew first:
-14 pins over the limit, 14 buffers on 17 nets. Setup repair with 40 ps of margin then resized 8 cells
+17 slew violations, 14 buffers on 17 nets. Setup repair with 40 ps of margin then resized 8 cells
 (2 to a larger drive, 6 to a faster Vt) and added 1 buffer, for an estimated +48.2 ps. Hold repair with
 10 ps of margin found nothing to do. The route from the guides (14 threads) fell from 7,584 violations
 in its first pass to 1,290, 978, 81, 22, 22, 4 and 0 in its eighth. The stage's report:
+
+The stage's lines, from the rebuild below, which repeats every figure of the first build::
+
+   [INFO RSZ-0034] Found 17 slew violations.
+   [INFO RSZ-0038] Inserted 14 buffers in 17 nets.
+   [INFO RSZ-0094] Found 14 endpoints with setup violations.
+   [INFO RSZ-0045] Inserted 1 buffers, 1 to split loads.
+   [INFO RSZ-0051] Resized 8 instances: 2 up, 0 up match, 0 down, 6 VT
+   [INFO RSZ-0033] No hold violations found.
+   [INFO FLW-0982] 14116 signal nets routed again from their guides
+   corner check start WNS (ps)   ECO WNS (ps)
+   slow   setup          -26.4           46.1
+   slow   hold            44.1           37.4
+   fast   setup          212.7          226.2
+   fast   hold            10.8            9.6
+   margins: setup 40 ps, hold 10 ps
+   banned cells replaced: 0, left: 0
+   nets rerouted: 30, routing violations: 0
 
 ======  =====  ====================  ==================  ==================
 Corner  Check  Routed top, run 018   Run 018's repair    Run 019's repair
@@ -137,10 +155,12 @@ run side by side:
 - ``signoff run signoff/dprx_lane.toml -j 4``: SIGNOFF PASS dprx_lane, 29 passed, the record check
   among them (setup_slack_ns=0.012783, hold_slack_ns=0.013856, cell_area_um2=2866.9,
   wire_length_um=68004, power_mw=18.059, as recorded).
-- ``make THREADS=8 LANE_VIEW_SOURCE=routed final-top handoff-top``: the top's detailed route began
-  with 7,792, 1,317 and 1,102 violations, run 018's figures pass for pass.
+- ``make THREADS=8 LANE_VIEW_SOURCE=routed final-top handoff-top``: the top's detailed route fell
+  from 7,792 violations to 0 in seven passes, run 018's figures pass for pass; the repair stage's
+  route fell from 7,584 to 0 in eight passes and its report is the one above, figure for figure; both
+  resolved SDC files passed their check with 888 commands, 6 clocks and 5,794 figures.
 - ``make THREADS=8 KIT_UPDATE=1 eco-lane handoff-eco-lane``: the partition's ECO route began with
-  3,376 violations, run 011's figure.
+  3,376 violations, run 011's figure, and ended at 0.
 
 Not run
 -------
