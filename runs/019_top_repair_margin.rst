@@ -145,9 +145,9 @@ run above had written. Its later steps did not run before the machine was replac
 Rebuild on a new machine
 ------------------------
 
-After the machine was replaced, make rebuilt everything from commit 7bf6e70 into an empty build
-folder, in the order that ``make signoff`` takes, with the stages that do not depend on each other
-run side by side:
+After the machine was replaced, make rebuilt everything from the scripts of commit 4ea212c (the
+commits after it change only records and documents) into an empty build folder, in the order that
+``make signoff`` takes, with the stages and runs that do not depend on each other side by side:
 
 - ``make THREADS=8 final-lane handoff-lane``: the partition's route fell from 3,327 violations to 316,
   198, 1 and 0, from the same 3,327 as run 009, and both resolved SDC files passed their check with 208 commands and
@@ -161,6 +161,24 @@ run side by side:
   resolved SDC files passed their check with 888 commands, 6 clocks and 5,794 figures.
 - ``make THREADS=8 KIT_UPDATE=1 eco-lane handoff-eco-lane``: the partition's ECO route began with
   3,376 violations, run 011's figure, and ended at 0.
+- ``make THREADS=8 KIT_UPDATE=1 check-eco-lane`` and ``signoff run signoff/dprx_lane_eco.toml -j 2``:
+  SIGNOFF PASS dprx_lane_eco, 30 passed.
+- ``signoff run signoff/dprx.toml -j 6`` on the rebuilt top: SIGNOFF PASS dprx, 30 passed, the record
+  check among them (setup_slack_ns=0.046072, hold_slack_ns=0.009552, cell_area_um2=2008.2,
+  wire_length_um=1.4565e+05, power_mw=104.74), which the first build's ``make signoff`` had failed
+  before runs/signoff.csv held run 019's figures.
+- ``make THREADS=8 LANE_VIEW_SOURCE=routed KIT_UPDATE=1 eco-top check-eco-top``: the ECO's report
+  repeats the figures above (setup +27.8 to +24.1 ps at SS, hold +9.3 to +9.2 ps at FF), and::
+
+     start cells    13724
+     ECO cells      13744
+     added             20
+     removed            0
+     resized            6
+     moved              0
+     changed           26  0.19% of the start's cells, limit 10%
+     banned left        0
+     eco-changes dprx: PASS
 
 Not run
 -------

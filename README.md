@@ -113,9 +113,11 @@ Open, each listed in signoff/pending with its figure unless said otherwise:
 - `signoff run --release` on the top's two configurations did not end in run 019 and was not run in
   run 018; the release verdicts on record are the partition's (not in signoff/pending, since it is the
   sign-off command's own run).
-- A `make signoff` from a clean checkout of commit 4ea212c passed at dprx_lane and dprx_lane_eco and
-  failed at dprx on the record check alone, because runs/signoff.csv did not yet hold run 019's
-  figures, which this commit adds; its later steps did not end (not in signoff/pending).
+- `make signoff` was not run as one command from a clean checkout of this commit. Its steps were run
+  one by one, side by side, into an empty build folder on a new machine (run 019): SIGNOFF PASS at
+  dprx_lane (29 passed), dprx_lane_eco (30) and dprx (30, the record check among them), and
+  check-eco-top PASS; the ECO's sign-off and the own checks are not among them (not in
+  signoff/pending).
 - With Mvid rounded down at 4K24 on HBR3 the pacer falls behind about 1.5 cycles a line; a whole frame
   would overflow the FIFO near line 2,000. The test passes over the six lines the bench runs, and the
   pacer is not changed.
