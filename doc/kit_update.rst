@@ -355,5 +355,5 @@ router violations                   0                   0
 The five AOI221x1 became AO221x1 and an inverter each, the slew repair added 14 buffers and resized one
 cell, setup repair found no endpoint under its 25 ps margin, and hold repair added one buffer. The route
 from the guides fell from 7,691 violations to 0 in seven passes. The ECO's sign-off run
-(``signoff/dprx_eco.toml``) and flat timing on its netlists did not end before the machine running
-them was replaced: the ECO'd top is not signed off.
+(``signoff run signoff/dprx_eco.toml --record``) gives SIGNOFF PASS with 30 checks passed, setup
++24.1 ps at SS and hold +9.2 ps at FF (run 019, on a rebuild that repeated the figures above).

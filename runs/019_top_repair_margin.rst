@@ -180,15 +180,35 @@ commits after it change only records and documents) into an empty build folder, 
      banned left        0
      eco-changes dprx: PASS
 
+- ``signoff run signoff/dprx_eco.toml --record -j 10`` on the top's ECO'd database, under the kit
+  update, 12 minutes::
+
+     SIGNOFF PASS dprx_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+     figures: ... cell_area_um2=2009.5 wire_length_um=1.4524e+05 power_mw=104.87 period_ns=0.9434
+     setup_slack_ns=0.024081 hold_slack_ns=0.009223 ...
+
+  Setup +24.1 ps at SS and hold +9.2 ps at FF, slew, DRC, LVS, IR, the frozen comparison and the macros
+  check among the passed checks; runs/signoff.csv now holds these figures for dprx_eco.
+- Flat timing on the ECO'd netlists and parasitics of both levels (``make LANE_VIEW_SOURCE=routed
+  check-flat-timing FLAT_TOP_OUT=build/signoff/dprx_eco FLAT_LANE_OUT=build/signoff/dprx_lane_eco
+  FLAT_DIR=build/checks/flat_eco``)::
+
+     setup  WNS     24.1 ps   TNS        0.0 ps   failing endpoints 0
+     hold   WNS     36.3 ps   TNS        0.0 ps   failing endpoints 0
+     core_clk all         8191 flops   insertion  369.8 to  421.7 ps, mean  395.6   skew   52.0 ps
+     flat_timing slow: PASS
+     setup  WNS    218.3 ps   TNS        0.0 ps   failing endpoints 0
+     hold   WNS      9.2 ps   TNS        0.0 ps   failing endpoints 0
+     core_clk all         8191 flops   insertion  212.1 to  246.2 ps, mean  227.0   skew   34.1 ps
+     flat_timing fast: PASS
+
 Not run
 -------
 
-These runs were started and did not end before the machine was replaced, and are not run:
+- ``signoff run --release`` on ``signoff/dprx.toml`` and ``signoff/dprx_eco.toml``: the first build's
+  runs did not end before that machine was replaced, and the rebuild left no time for them.
+- ``make signoff`` as one command from a clean checkout: its steps were run one by one on the rebuild
+  above, the project's own checks on the ECO'd netlists aside from flat timing not among them.
 
-- ``signoff run signoff/dprx_eco.toml``, the sign-off of the top's ECO under the kit update;
-- flat timing on the ECO'd netlists, which reads that run's parasitics;
-- ``signoff run --release`` on ``signoff/dprx.toml`` and ``signoff/dprx_eco.toml``.
-
-The top's ECO under the kit update is therefore not signed off, although its stage report meets setup
-and hold at both corners. The layout picture is run 018's: this run added 15 cells to that database
-and rerouted its signal nets, and no new picture was taken.
+The layout picture is run 018's: this run added 15 cells to that database and rerouted its signal
+nets, and no new picture was taken.

@@ -35,5 +35,5 @@ Run    Level      Stage reached         WNS (ps)  TNS (ps)  Hold      Overflow  
 018    dprx       sign-off (repaired)   +14.4     0         +10.6     0           0        2,008.1     :doc:`018_top_output_fences`
 018    dprx       ECO sign-off          -3.1      -5        +7.8      n/a         0        2,009.5     :doc:`018_top_output_fences`
 019    dprx       sign-off (margin 40)  +46.1     0         +9.6      0           0        2,008.2     :doc:`019_top_repair_margin`
-019    dprx       ECO (not signed off)  +24.1     0         +9.2      n/a         n/a      n/a         :doc:`019_top_repair_margin`
+019    dprx       ECO sign-off          +24.1     0         +9.2      n/a         0        2,009.5     :doc:`019_top_repair_margin`
 =====  =========  ====================  ========  ========  ========  ==========  =======  ==========  ======================

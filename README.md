@@ -15,9 +15,9 @@ since run 018, and its repair stage on the routed top now keeps 40 ps of setup m
 whole sign-off run gives SIGNOFF PASS with 29 checks passed (setup +46.1 ps at SS, hold +9.6 ps at FF,
 DRC and LVS clean, IR 1.15% and 1.12%), flat timing over both levels passes at SS and FF, and under
 the kit update it keeps +27.8 ps of setup before its ECO. The top's ECO under the kit update replaces
-every banned cell, changes 0.19% of the cells, routes clean and meets setup (+24.1 ps at SS) and hold
-(+9.2 ps at FF) by its own extraction, but its sign-off run and flat timing on its netlists did not
-end, so the ECO'd design is not signed off at the top. Tag v1.0 marks commit b3dcb09 (run 018's
+every banned cell, changes 0.19% of the cells and signs off (SIGNOFF PASS, 30 passed, setup +24.1 ps at
+SS, hold +9.2 ps at FF), and flat timing passes on the ECO'd netlists: the ECO'd design signs off at
+both levels under the kit update. The top's release runs were not run. Tag v1.0 marks commit b3dcb09 (run 018's
 figures); the figures below are from run 019, commit 4ea212c's scripts, built by make on run 018's
 route, unless a row names another run.**
 
@@ -37,8 +37,8 @@ route, unless a row names another run.**
 | Coverage, lines and branches | 90% | partition 100% / 99.6%; top 99.1% / 98.6% (sign-off) | 009, 018 | met |
 | DRC, LVS | no class beyond a stock block's | partition clean (DRC on 36 of 63 windows, as the command samples); top clean (DRC on 71 of 352 windows, as the command samples), LVS clean | 009, 019; 4ea212c | met at both levels |
 | Slew | 320 ps at every corner | partition met; top met at every corner after the repair stage's slew repair (13 pins over at SS without it, run 018) | 009, 019; 4ea212c | met at both levels |
-| Kit update (wire capacitance +10% M1 to M3, +6% M4 to M7) | setup margin kept | partition -0.8 ps before its ECO, +84.8 ps after it; top +27.8 ps before its ECO (make whatif-top), +24.1 ps after it (the ECO stage's report) | 009, 011, 019; 4ea212c | met at the partition and by the top's stage reports; the top's ECO sign-off run did not end |
-| ECO: banned cells, changed share | none left, 10% or less per level | partition: 9 AOI221x1 before, 0 after, 20 of 19,475 cells changed (0.10%), SIGNOFF PASS on the updated platform; top: 5 AOI221x1 before, 0 after, 26 cells changed (0.19%, make check-eco-top) | 011, 016, 019; 4ea212c | met at both levels; the top's ECO is not signed off |
+| Kit update (wire capacitance +10% M1 to M3, +6% M4 to M7) | setup margin kept | partition -0.8 ps before its ECO, +84.8 ps after it; top +27.8 ps before its ECO (make whatif-top), +24.1 ps after it (sign-off) | 009, 011, 019; 4ea212c | met at both levels |
+| ECO: banned cells, changed share | none left, 10% or less per level | partition: 9 AOI221x1 before, 0 after, 20 of 19,475 cells changed (0.10%), SIGNOFF PASS on the updated platform; top: 5 AOI221x1 before, 0 after, 26 cells changed (0.19%, make check-eco-top), SIGNOFF PASS (30 passed) | 011, 016, 019; 4ea212c | met at both levels |
 
 Figures come from the runs in [runs/](runs/index.rst). Run 009 is the partition, built and signed off
 from commit ecca15b's scripts on the RTL of 70206ce (no partition RTL or flow script that its build
@@ -95,6 +95,12 @@ Closed:
   the extraction rules, 133 banned cells set dont_use). The partition's ECO on it replaces the 9
   AOI221x1, changes 20 cells and signs off, and its hand-off views are built (run 011,
   doc/kit_update.rst).
+- The top's ECO under the kit update (run 019, 25 ps of setup margin): it replaces the five banned
+  AOI221x1, changes 26 cells (0.19%, make check-eco-top), routes clean, and `signoff run
+  signoff/dprx_eco.toml` gives SIGNOFF PASS with 30 checks passed (setup +24.1 ps at SS, hold +9.2 ps
+  at FF). Flat timing on the ECO'd netlists of both levels passes: setup +24.1 ps, hold +36.3 ps,
+  369.8 to 421.7 ps with 52.0 ps of skew at SS; +218.3 ps, +9.2 ps, 212.1 to 246.2 ps with 34.1 ps at
+  FF. Run 018's ECO, at 10 ps of margin, had missed setup by 3.1 ps.
 - `signoff run --release` gives SIGNOFF PASS on both partition configurations, the stock kit (29
   passed) and the updated one (30 passed) (runs 013 and 019).
 - The hand-off views of both levels (`make handoff-lane`, `make LANE_VIEW_SOURCE=routed handoff-top`):
@@ -103,21 +109,14 @@ Closed:
 
 Open, each listed in signoff/pending with its figure unless said otherwise:
 
-- The top's ECO under the kit update (run 019, 25 ps of setup margin) replaces its five banned
-  AOI221x1, changes 26 cells (0.19%, make check-eco-top), routes clean and meets setup (+24.1 ps at SS)
-  and hold (+9.2 ps at FF) by the stage's own extraction. Its sign-off run (`signoff run
-  signoff/dprx_eco.toml`) and flat timing on its netlists did not end before the machine running them
-  was replaced, so the ECO'd top is not signed off. Run 018's ECO, at 10 ps of margin, missed setup by
-  3.1 ps. runs/signoff.csv still holds run 018's figures for dprx_eco, so a run of that
-  configuration without `--record` fails its record check until the ECO is signed off and recorded.
 - `signoff run --release` on the top's two configurations did not end in run 019 and was not run in
   run 018; the release verdicts on record are the partition's (not in signoff/pending, since it is the
   sign-off command's own run).
 - `make signoff` was not run as one command from a clean checkout of this commit. Its steps were run
   one by one, side by side, into an empty build folder on a new machine (run 019): SIGNOFF PASS at
   dprx_lane (29 passed), dprx_lane_eco (30) and dprx (30, the record check among them), and
-  check-eco-top PASS; the ECO's sign-off and the own checks are not among them (not in
-  signoff/pending).
+  check-eco-top PASS, dprx_eco (30, written with `--record`), and flat timing on the ECO'd netlists;
+  the floorplan, scan, reset and VT checks ran only in CI (not in signoff/pending).
 - With Mvid rounded down at 4K24 on HBR3 the pacer falls behind about 1.5 cycles a line; a whole frame
   would overflow the FIFO near line 2,000. The test passes over the six lines the bench runs, and the
   pacer is not changed.
