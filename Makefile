@@ -401,3 +401,19 @@ signoff:
 	$(SIGNOFF_BUILD) LANE_VIEW_SOURCE=routed check-floorplan check-scan check-reset check-vt check-flat-timing \
 	  || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
+
+# layout pictures of the final databases, M7 to M9 hidden (runs/img holds copies of them)
+PICTURE_WIDTH ?= 900
+.PHONY: picture picture-lane picture-top picture-eco-top
+picture: picture-lane picture-top
+picture-lane: $(BUILD)/pictures/lane_final.png
+picture-top: $(BUILD)/pictures/top_final.png
+picture-eco-top: $(BUILD)/pictures/top_kit_update.png
+
+$(BUILD)/pictures/lane_final.png: $(BUILD)/lane/final.odb
+$(BUILD)/pictures/top_final.png: $(BUILD)/top/final.odb
+$(BUILD)/pictures/top_kit_update.png: $(BUILD)/top/kit_update.odb
+$(BUILD)/pictures/%.png: $(call stamp,flow/common/picture.tcl)
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DPRX_PICTURE_DB=$(abspath $(filter %.odb,$^)) DPRX_PICTURE_PNG=$(abspath $@) \
+	  DPRX_PICTURE_WIDTH=$(PICTURE_WIDTH) openroad -no_splash -exit flow/common/picture.tcl
