@@ -403,7 +403,7 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
 
 # layout pictures of the final databases, M7 to M9 hidden (runs/img holds copies of them)
-PICTURE_WIDTH ?= 900
+PICTURE_WIDTH ?= 720
 .PHONY: picture picture-lane picture-top picture-eco-top
 picture: picture-lane picture-top
 picture-lane: $(BUILD)/pictures/lane_final.png
