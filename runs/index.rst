@@ -36,4 +36,8 @@ Run    Level      Stage reached         WNS (ps)  TNS (ps)  Hold      Overflow  
 018    dprx       ECO sign-off          -3.1      -5        +7.8      n/a         0        2,009.5     :doc:`018_top_output_fences`
 019    dprx       sign-off (margin 40)  +46.1     0         +9.6      0           0        2,008.2     :doc:`019_top_repair_margin`
 019    dprx       ECO sign-off          +24.1     0         +9.2      n/a         0        2,009.5     :doc:`019_top_repair_margin`
+020    dprx_lane  release sign-off      +12.8     0         +13.9     0           0        2,866.9     :doc:`020_clean_signoff`
+020    dprx_lane  ECO release sign-off  +84.8     0         +14.1     n/a         0        2,866.9     :doc:`020_clean_signoff`
+020    dprx       release sign-off      +46.1     0         +9.6      0           0        2,008.2     :doc:`020_clean_signoff`
+020    dprx       ECO release sign-off  +24.1     0         +9.2      n/a         0        2,009.5     :doc:`020_clean_signoff`
 =====  =========  ====================  ========  ========  ========  ==========  =======  ==========  ======================

@@ -7,19 +7,18 @@ The top (`dprx`) deskews the lanes, rebuilds the pixels, holds them in a pixel F
 and sends them to the scaler at the stream rate that the M/N values set. APB registers carry the
 configuration, error counters and the MSA.
 
-![the top on the 3:1 outline after its route and repair, M7 to M9 hidden: four partitions along the south edge, the band above them with the bank columns in the channels and at the east end, and the top's M6 wires running east-west over the partitions' north edges](runs/img/018_top_route.png)
+![the repaired top of run 020's clean build, M7 to M9 hidden: four partitions along the south edge, the band above them with the bank columns in the channels and at the east end, and the top's M6 wires running east-west over the band and the partitions' north edges](runs/img/020_top_final.png)
 
-**Status: both levels are built on the 3:1 outline and signed off on the installed kit. The partition
-has been signed off since run 009, and its ECO under the kit update since run 011. The top routes clean
-since run 018, and its repair stage on the routed top now keeps 40 ps of setup margin (run 019): its
-whole sign-off run gives SIGNOFF PASS with 29 checks passed (setup +46.1 ps at SS, hold +9.6 ps at FF,
-DRC and LVS clean, IR 1.15% and 1.12%), flat timing over both levels passes at SS and FF, and under
-the kit update it keeps +27.8 ps of setup before its ECO. The top's ECO under the kit update replaces
-every banned cell, changes 0.19% of the cells and signs off (SIGNOFF PASS, 30 passed, setup +24.1 ps at
-SS, hold +9.2 ps at FF), and flat timing passes on the ECO'd netlists: the ECO'd design signs off at
-both levels under the kit update. The top's release runs were not run. Tag v1.0 marks commit b3dcb09 (run 018's
-figures); the figures below are from run 019, commit 4ea212c's scripts, built by make on run 018's
-route, unless a row names another run.**
+**Status: both levels are built on the 3:1 outline and signed off, on the installed kit and under the
+kit update by ECO. `make signoff` from a clean checkout of commit ce63006 rebuilt every level to GDS,
+the ECOs included, and gave SIGNOFF PASS at dprx_lane (29 passed), dprx_lane_eco (30), dprx (30, the
+record check among them) and dprx_eco (31, the record check among them), the ECO change counts and the
+project's own checks passing (run 020). The top signs off with setup +46.1 ps at SS and hold +9.6 ps at
+FF, and its ECO under the kit update with +24.1 ps and +9.2 ps; flat timing over both levels passes at
+SS and FF on both sets of netlists. `signoff run --release` gives SIGNOFF PASS on all four
+configurations (run 020). Tag v1.0 marks the commit that records these verdicts. The figures below come
+from run 019 (commit 4ea212c's scripts) and run 020 repeated every one of them; a row that names another
+run says so.**
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -48,8 +47,9 @@ a new machine with the same figures, run 018 the top's route, built by make from
 scripts on the routed partition's views, and run 019 the top's repair stage with 40 ps of setup margin
 on that route and every stage after it, built by make from commit 4ea212c's scripts: hand-off,
 sign-off, flat timing, the what-if and the ECO under the kit update. Every timing figure rests on the
-pixel FIFO macro's typical-only view, and every power and IR figure is an estimate. The picture is run
-018's route before its repair; run 019 changed 15 cells of it and routed its signal nets again.
+pixel FIFO macro's typical-only view, and every power and IR figure is an estimate. Run 020 is the
+whole `make signoff` from a clean checkout of commit ce63006, whose build scripts are 4ea212c's, with
+the release runs on its build; the picture is its repaired top (`make picture-top`).
 
 ## What is closed and what is open
 
@@ -101,26 +101,24 @@ Closed:
   at FF). Flat timing on the ECO'd netlists of both levels passes: setup +24.1 ps, hold +36.3 ps,
   369.8 to 421.7 ps with 52.0 ps of skew at SS; +218.3 ps, +9.2 ps, 212.1 to 246.2 ps with 34.1 ps at
   FF. Run 018's ECO, at 10 ps of margin, had missed setup by 3.1 ps.
-- `signoff run --release` gives SIGNOFF PASS on both partition configurations, the stock kit (29
-  passed) and the updated one (30 passed) (runs 013 and 019).
+- `make signoff` from a clean checkout (commit ce63006, an empty build folder, run 020): every level
+  rebuilt to GDS, the ECOs included, SIGNOFF PASS at dprx_lane (29 passed), dprx_lane_eco (30), dprx
+  (30, the record check among them) and dprx_eco (31, the record check among them), the ECO change
+  counts passing (0.10% and 0.19%), and the floorplan, scan, reset, VT and flat timing checks passing;
+  every figure equals run 019's.
+- `signoff run --release` on the four configurations, on that build: SIGNOFF PASS at dprx_lane (29
+  passed), dprx_lane_eco (30), dprx (30) and dprx_eco (31) (run 020). Release 1.0 is tagged v1.0.
 - The hand-off views of both levels (`make handoff-lane`, `make LANE_VIEW_SOURCE=routed handoff-top`):
   GDS, LEF, Liberty and SPEF per corner, netlist, and the func and shift SDC resolved so that they read
   in plain `sta`, checked against the flow SDC (doc/integration.rst).
 
 Open, each listed in signoff/pending with its figure unless said otherwise:
 
-- `signoff run --release` on the top's two configurations did not end in run 019 and was not run in
-  run 018; the release verdicts on record are the partition's (not in signoff/pending, since it is the
-  sign-off command's own run).
-- `make signoff` was not run as one command from a clean checkout of this commit. Its steps were run
-  one by one, side by side, into an empty build folder on a new machine (run 019): SIGNOFF PASS at
-  dprx_lane (29 passed), dprx_lane_eco (30) and dprx (30, the record check among them), and
-  check-eco-top PASS, dprx_eco (30, written with `--record`), and flat timing on the ECO'd netlists;
-  the floorplan, scan, reset and VT checks ran only in CI (not in signoff/pending).
 - With Mvid rounded down at 4K24 on HBR3 the pacer falls behind about 1.5 cycles a line; a whole frame
   would overflow the FIFO near line 2,000. The test passes over the six lines the bench runs, and the
   pacer is not changed.
-- The bank read-enable mutant is caught only by the second top bench, which a release run does not count.
+- The bank read-enable mutant is caught only by the second top bench, which a release run does not count:
+  the release run of dprx lists it as a survivor (run 020), within the mutants bar.
 
 ## Layout of the repository
 
@@ -152,6 +150,7 @@ flow makes a run-time copy of the platform under build/.
     make KIT_UPDATE=1 eco-lane handoff-eco-lane check-eco-lane   # the partition's ECO under the kit update
     make LANE_VIEW_SOURCE=routed final-top handoff-top   # the top on the routed partition, to GDS and its views
     make signoff               # both levels and their ECOs to GDS, every signoff run and own check, at 8 threads
+    make picture               # layout pictures of the final databases, M7 to M9 hidden
 
 The test command is `make ci` (called by .ci/run). It runs the model's unit tests, `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, the flow through placement of both levels,
