@@ -409,15 +409,29 @@ class Pacer:
     a line end, and ACTIVE with an empty head counts the credits gained against it, giving up the line
     (IDLE, credits dropped) once the gap is longer than the blanking. A line started from IDLE first
     waits in FILL for as many released symbol times as the last 508-cycle window had cycles without a
-    release."""
+    release.
+
+    store_line_start() tells the pacer that the FIFO stored a line's first entry. The two oldest stored
+    line starts are stamped with a count of released symbol times, and a line whose first entry leaves
+    more than twice the fill length plus 64 symbol times after it was stored started late: the blanking
+    after it is two positions shorter. The RTL registers the store, so the stamp is taken one cycle
+    later."""
 
     CREDIT_LIMIT = 1023
     WINDOW = 508
+    LAG_MARGIN = 64
+    SHORTENING = 2
+    STAMPS = 2
 
     def __init__(self, mvid, nvid, htotal, hwidth):
         self.mvid = mvid
         self.nvid = nvid
         self.blank_length = max(0, htotal - hwidth)
+        self.blank_short = max(0, htotal - hwidth - self.SHORTENING)
+        self.symbol_count = 0
+        self.pending = []
+        self.stored = False
+        self.late = False
         self.accumulator = 0
         self.credits = 0
         self.remaining = 0
@@ -426,9 +440,28 @@ class Pacer:
         self.window_idle = 0
         self.fill_length = 0
 
+    def store_line_start(self):
+        self.stored = True
+
+    def _load(self):
+        return self.blank_short if self.late else self.blank_length
+
+    def _leave(self, head):
+        """The head leaves: take a line start's latency, and restart the count."""
+        if head[1] and self.pending:
+            stamp = self.pending.pop(0)
+            limit = 2 * self.lag_fill + self.LAG_MARGIN
+            self.late = stamp is not None and self.symbol_count - stamp > limit
+        self.remaining = self._load()
+
     def step(self, released, head=None):
         """head is None or (pixel count, line start, line end). Returns True when head leaves."""
         fill_length = self.fill_length
+        self.lag_fill = fill_length
+        if self.stored:
+            self.pending.append(self.symbol_count if len(self.pending) < self.STAMPS else None)
+            self.stored = False
+        self.symbol_count += 1 if released else 0
         self.window_idle += 0 if released else 1
         self.window_cycle += 1
         if self.window_cycle == self.WINDOW:
@@ -470,7 +503,7 @@ class Pacer:
                 return False
             if self.credits >= head[0]:
                 self.credits -= head[0]
-                self.remaining = self.blank_length
+                self._leave(head)
                 if head[2]:
                     self.phase = "blank"
                 return True

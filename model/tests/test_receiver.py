@@ -188,3 +188,38 @@ def test_damaged_pm_leaves_a_lane_out_of_step():
     damaged = [receiver.lane_output(codes, start, True).symbols for codes in link.codes]
     assert not receiver.in_step(damaged)
     assert damaged[1][0].index - damaged[0][0].index == stream.FEC_BLOCK
+
+
+def line_start_latencies(shortening, lines=300, period=397):
+    """Lines of 48 two-pixel entries arrive every period symbol times, one entry every four, and the
+    pacer runs at Mvid 64 / Nvid 128 for Htotal 200, 0.75% slower than the source. Returns the cycles
+    from each line start's store to its departure."""
+    pacer = Pacer(64, 128, 200, 96)
+    pacer.SHORTENING = shortening
+    pacer.blank_short = max(0, pacer.blank_length - shortening)
+    arrivals = [(line * period + 4 * k, (2, k == 0, k == 47)) for line in range(lines) for k in range(48)]
+    latencies = []
+    next_arrival = 0
+    head = 0
+    for cycle in range(lines * period + 2000):
+        while next_arrival < len(arrivals) and arrivals[next_arrival][0] == cycle:
+            if arrivals[next_arrival][1][1]:
+                pacer.store_line_start()
+            next_arrival += 1
+        head_shape = arrivals[head][1] if head < next_arrival else None
+        if pacer.step(True, head_shape):
+            if head_shape[1]:
+                latencies.append(cycle - arrivals[head][0])
+            head += 1
+    assert head == len(arrivals)
+    return latencies
+
+
+def test_pacer_keeps_a_slow_rate_to_the_received_lines():
+    # Without the shorter blanking the lag grows by 1.5 pixel times (3 symbol times) a line.
+    uncorrected = line_start_latencies(0)
+    assert uncorrected[-1] - uncorrected[0] > 3 * 290
+    # With it the latency stops near twice the fill length (0 here) plus 64 symbol times.
+    corrected = line_start_latencies(Pacer.SHORTENING)
+    assert max(corrected) <= 64 + 8
+    assert max(corrected[100:]) - min(corrected[100:]) <= 8

@@ -371,6 +371,7 @@ module dprx (
 
   // pixel FIFO
   wire        pixel_overflow;
+  wire        stored_line_start;
   wire        read_ready;
   wire        read_pending;
   wire        read_valid;
@@ -391,6 +392,7 @@ module dprx (
     .entry_valid        (entry_valid),
     .entry_data         (entry_data),
     .overflow           (pixel_overflow),
+    .stored_line_start  (stored_line_start),
     .read_ready         (read_ready),
     .read_pending       (read_pending),
     .read_valid         (read_valid),
@@ -453,6 +455,7 @@ module dprx (
   // pacer and output stage
   wire       head_valid;
   wire       head_second;
+  wire       head_line_start;
   wire       head_line_end;
   wire       permit;
   wire       moved;
@@ -468,7 +471,9 @@ module dprx (
     .hwidth        (hwidth),
     .head_valid    (head_valid),
     .head_second   (head_second),
+    .head_line_start (head_line_start),
     .head_line_end (head_line_end),
+    .stored_line_start (stored_line_start),
     .moved         (moved),
     .permit        (permit)
   );
@@ -482,6 +487,7 @@ module dprx (
     .read_ready    (read_ready),
     .head_valid    (head_valid),
     .head_second   (head_second),
+    .head_line_start (head_line_start),
     .head_line_end (head_line_end),
     .permit        (permit),
     .moved         (moved),

@@ -9,7 +9,9 @@ module dprx_pacer (
   input  wire [15:0] hwidth,
   input  wire        head_valid,
   input  wire        head_second,
+  input  wire        head_line_start,
   input  wire        head_line_end,
+  input  wire        stored_line_start,
   input  wire        moved,
   output wire        permit
 );
@@ -43,13 +45,17 @@ module dprx_pacer (
     end
   end
 
-  // horizontal blanking in pixel positions
+  // horizontal blanking in pixel positions, and two less for a line that started late
   reg  [15:0] blank_length;
+  reg  [15:0] blank_short;
   wire [16:0] blank_difference = {1'b0, htotal} - {1'b0, hwidth};
+  wire [16:0] short_difference = blank_difference - 17'd2;
 
   always @(posedge clk) begin
-    if (msa_new)
+    if (msa_new) begin
       blank_length <= blank_difference[16] ? 16'd0 : blank_difference[15:0];
+      blank_short <= short_difference[16] ? 16'd0 : short_difference[15:0];
+    end
   end
 
   always @(posedge clk) begin
@@ -100,6 +106,73 @@ module dprx_pacer (
     end
   end
 
+  // line start latency
+  // Every line start that the FIFO stores is stamped with a count of released symbol times, and its
+  // latency is taken when it leaves the head. A line that keeps to the received lines leaves at most
+  // twice the fill length after it is stored. One that leaves more than twice the fill length plus 64
+  // symbol times after it is stored has fallen behind the received lines, as a pacer slower than the
+  // source does, and the blanking after it is two positions shorter. The stamps of the two oldest line
+  // starts are kept; a line start stored behind two others gets none, and its latency is not taken.
+  reg         stored_start;
+  reg  [11:0] symbol_count;
+  reg  [9:0]  starts_pending;
+  reg  [11:0] stamp0;
+  reg  [11:0] stamp1;
+  reg         stamp0_valid;
+  reg         stamp1_valid;
+  reg  [10:0] lag_limit;
+  reg         late;
+  wire        start_left = moved & head_line_start;
+  wire [11:0] start_latency = symbol_count - stamp0;
+  wire        start_late = stamp0_valid & (start_latency > {1'b0, lag_limit});
+  wire        stamp_first = stored_start & (starts_pending == 10'd0);
+  wire        stamp_second = stored_start & (starts_pending == 10'd1);
+  wire        stamp_behind = stored_start & (starts_pending == 10'd2);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      stored_start <= 1'b0;
+      symbol_count <= 12'd0;
+      lag_limit <= 11'd64;
+    end else begin
+      stored_start <= stored_line_start;
+      symbol_count <= symbol_count + {11'd0, symbol_time};
+      lag_limit <= {1'b0, fill_length, 1'b0} + 11'd64;
+    end
+  end
+
+  // Without a start leaving, a stored start takes the first free stamp. With one leaving, the second
+  // stamp moves up, and a start stored in the same cycle takes the place that the move frees.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      starts_pending <= 10'd0;
+      stamp0_valid <= 1'b0;
+      stamp1_valid <= 1'b0;
+      late <= 1'b0;
+    end else if (start_left) begin
+      starts_pending <= starts_pending + {9'd0, stored_start} - 10'd1;
+      stamp0_valid <= stamp_second | ((starts_pending != 10'd1) & stamp1_valid);
+      stamp1_valid <= stamp_behind;
+      late <= start_late;
+    end else begin
+      starts_pending <= starts_pending + {9'd0, stored_start};
+      stamp0_valid <= stamp_first | stamp0_valid;
+      stamp1_valid <= stamp_second | stamp1_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (start_left) begin
+      stamp0 <= stamp_second ? symbol_count : stamp1;
+      stamp1 <= symbol_count;
+    end else begin
+      if (stamp_first)
+        stamp0 <= symbol_count;
+      if (stamp_second)
+        stamp1 <= symbol_count;
+    end
+  end
+
   // credits and blanking count
   // remaining counts the blank positions left in BLANK, the symbol times left in FILL, and in ACTIVE
   // the credits that may still arrive while the head is empty before the line is given up. Both credit
@@ -136,7 +209,7 @@ module dprx_pacer (
   // phase and count without a move, then the move selected last
   // Every move restarts the count at the blanking length, so BLANK after a line end lasts Htotal minus
   // Hwidth positions however short the line was, and the next line keeps to the received lines after a
-  // lock loss.
+  // lock loss. After a line that started late the count restarts two positions lower.
   reg  [1:0]  phase_kept;
   reg  [15:0] remaining_kept;
   wire [1:0]  phase_spent = head_line_end ? BLANK : ACTIVE;
@@ -187,7 +260,7 @@ module dprx_pacer (
   // The count has no reset, which keeps a gate off the path from pix_ready. IDLE ignores it and every
   // way out of IDLE loads it.
   always @(posedge clk) begin
-    remaining <= moved ? blank_length : remaining_kept;
+    remaining <= moved ? (late ? blank_short : blank_length) : remaining_kept;
   end
 
 endmodule

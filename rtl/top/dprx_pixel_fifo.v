@@ -4,6 +4,7 @@ module dprx_pixel_fifo (
   input  wire        entry_valid,
   input  wire [63:0] entry_data,
   output reg         overflow,
+  output wire        stored_line_start,
   input  wire        read_ready,
   output reg         read_pending,
   output reg         read_valid,
@@ -36,6 +37,8 @@ module dprx_pixel_fifo (
   wire frame_start = entry_data[60];
   wire resume = frame_start & ~full;
   wire write = entry_valid & ~full & (~discarding | frame_start);
+
+  assign stored_line_start = write & entry_data[61];
 
   always @(posedge clk) begin
     if (!rst_n)

@@ -7,6 +7,7 @@ module dprx_pixel_out (
   output wire        read_ready,
   output wire        head_valid,
   output wire        head_second,
+  output wire        head_line_start,
   output wire        head_line_end,
   input  wire        permit,
   output wire        moved,
@@ -52,6 +53,7 @@ module dprx_pixel_out (
   assign head_valid = buffered | read_valid;
   assign head_second = head[63];
   assign head_line_end = head[62];
+  assign head_line_start = head[61];
 
   // output flops
   // pix_ready reaches only the load multiplexers of these flops, the buffer pointers and the last

@@ -1433,9 +1433,88 @@ module dprx_tb;
              slope, lag_pixels, ROUNDING_FRAME_LINES);
   endtask
 
+  // lag
+  // Mvid 64 at Nvid 128 for 200 pixels in 397 symbol times leaves the pacer 0.75% slow, 1.5 pixels a
+  // line, on 120 lines with FEC off, so that a line's latency carries no block spread. Line 0 starts
+  // from IDLE after the fill length, and a line that keeps to the received lines leaves at most twice
+  // the fill length plus 64 symbol times after it is stored, after which the blanking is two positions
+  // shorter until the lag is back under that limit. Without the correction the latency grows by 3.9
+  // cycles a line and passes the bound near line 60.
+  task automatic test_lag();
+    real rate;
+    real ratio;
+    real low;
+    real high;
+    real jitter;
+    real fill;
+    real bound;
+    real reached;
+    real band;
+    int first;
+    int next;
+    int spacing;
+    int latency_max;
+    int tail_min;
+    int tail_max;
+    int latency [MAX_LINES];
+    jitter = 10.0;
+    rate = 2.0 * core_period / link_period[0];
+    fill = 508.0 * (1.0 - rate);
+    run_stream(60000);
+    if (line_count < 100)
+      fail($sformatf("lag case has %0d lines, fewer than 100", line_count));
+    for (int line = 0; line < line_count; line++) begin
+      check_line_time(line, rate, jitter);
+      first = line_entry[line];
+      latency[line] = entry_cycle[first] - word_cycle[line_word[line]];
+      if (line + 1 < line_count) begin
+        next = line_entry[line + 1];
+        ratio = real'(line_mvid[line]) / real'(line_nvid[line]);
+        spacing = entry_cycle[next] - entry_cycle[first];
+        low = ((line_htotal[line] - 3) / ratio - jitter) / rate;
+        high = ((line_htotal[line] + 3) / ratio + jitter) / rate + 3.0;
+        if (spacing < low || spacing > high)
+          fail($sformatf("line %0d started %0d cycles after line %0d, outside the %0d pixel times of Htotal (%0.1f to %0.1f)",
+                         line + 1, spacing, line, line_htotal[line], low, high));
+      end
+    end
+    ratio = real'(line_mvid[0]) / real'(line_nvid[0]);
+    // latency limit over line 0, and the level that shows the limit was reached
+    bound = latency[0] + (fill + 64.0 + 4.0 / ratio + jitter) / rate + 4.0;
+    reached = latency[0] + (fill + 32.0) / rate;
+    latency_max = latency[0];
+    for (int line = 0; line < line_count; line++) begin
+      if (line % 10 == 0 || line == line_count - 1)
+        $display("lag: line %0d starts %0d cycles after lane 0 sent its BE", line, latency[line]);
+      if (latency[line] > latency_max)
+        latency_max = latency[line];
+      if (latency[line] > bound)
+        fail($sformatf("line %0d starts %0d cycles after its BE, later than the pacer's limit allows (%0.1f)",
+                       line, latency[line], bound));
+    end
+    if (latency_max < reached)
+      fail($sformatf("the lag never reached the pacer's limit: at most %0d cycles after the BE, %0.1f needed",
+                     latency_max, reached));
+    // over the last 40 lines the latency stays in a band of two corrections
+    tail_min = latency[line_count - 40];
+    tail_max = tail_min;
+    for (int line = line_count - 40; line < line_count; line++) begin
+      if (latency[line] < tail_min)
+        tail_min = latency[line];
+      if (latency[line] > tail_max)
+        tail_max = latency[line];
+    end
+    band = (8.0 / ratio + jitter) / rate + 4.0;
+    if (tail_max - tail_min > band)
+      fail($sformatf("the last 40 lines start %0d to %0d cycles after their BE, more than %0.1f apart",
+                     tail_min, tail_max, band));
+    $display("lag: line 0 starts %0d cycles after its BE, later lines at most %0d (limit %0.1f), the last 40 within %0d to %0d",
+             latency[0], latency_max, bound, tail_min, tail_max);
+  endtask
+
   // review cases, one run
-  string review_cases [9] = '{"blanking", "block_skew", "enhanced", "overflow", "pm_hunt", "slip_relock", "bf_disparity",
-                                "full_rate", "rounding"};
+  string review_cases [10] = '{"blanking", "block_skew", "enhanced", "overflow", "pm_hunt", "slip_relock", "bf_disparity",
+                                "full_rate", "rounding", "lag"};
 
   task automatic clear_case();
     stream_on = 1'b0;
@@ -1478,6 +1557,7 @@ module dprx_tb;
       "bf_disparity": test_bf_disparity();
       "full_rate": test_full_rate();
       "rounding": test_rounding();
+      "lag": test_lag();
       default: fail("unknown review case");
     endcase
     report_pixels();
@@ -1556,6 +1636,7 @@ module dprx_tb;
         "bf_disparity": test_bf_disparity();
         "full_rate": test_full_rate();
         "rounding": test_rounding();
+        "lag": test_lag();
         default: fail("unknown test");
       endcase
       report_pixels();

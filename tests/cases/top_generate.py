@@ -834,11 +834,32 @@ def rounding():
     return case
 
 
+def lag():
+    # Mvid rounded down at a small Nvid: 64 / 128 for 200 pixels in 397 symbol times, 0.75% slow, so
+    # the pacer would fall behind by 1.5 pixels a line. The lines are short, and FEC is off, so that the
+    # line start latency carries no block spread and the lag reaches the pacer's limit within the frame.
+    part = config(lanes=4, bpc=8, hwidth=96, htotal=200, line_symbols=397, tu_data=26, mvid=64, nvid=128,
+                  vheight=120, vblank_lines=2, frames=1, idle_symbols=512, idle_interval=64, lead_lines=2,
+                  seed=201)
+    built = expect(compose([part], trail=1500), lock_markers=(4, 5, 6, 7, 8))
+    config_of = built.configs[0]
+    lag = config_of.htotal - config_of.mvid * config_of.line_symbols / config_of.nvid
+    if not 1.0 < lag < 2.0:
+        raise ValueError("lag: the pacer does not fall behind by one to two pixels a line")
+    case = Case("lag", seed=201)
+    case.ctrl = ctrl_value(4, False, True)
+    case.add(built, (3, 11, 6, 14), (0, 1, 2, 1))
+    case.register(REG_STATUS, STATUS_ALIGNED | STATUS_LOCKED | STATUS_MSA_VALID)
+    case.register(REG_IRQ_STATUS, 0, mask=IRQ_LOCK_LOST | IRQ_OVERFLOW)
+    case.msa_registers(config_of)
+    return case
+
+
 CASES = {"workload": workload, "saturate": saturate, "lanes": lanes, "formats": formats, "pacing": pacing,
          "ready": ready, "resets": resets, "apb": apb, "fec_switch": fec_switch, "skew": skew, "errors": errors,
          "blanking": blanking, "block_skew": block_skew, "enhanced": enhanced, "overflow": overflow,
          "pm_hunt": pm_hunt, "slip_relock": slip_relock, "bf_disparity": bf_disparity,
-         "full_rate": full_rate, "rounding": rounding}
+         "full_rate": full_rate, "rounding": rounding, "lag": lag}
 
 
 def main(names):
