@@ -299,14 +299,35 @@ Three cases depart from this pattern:
   the next frame start, and the pacer drops to IDLE after the blanking length, so the new frame leaves at
   the stream rate. If the scaler held pix_ready at 0 so long that the frame start is written before the
   stored part has left, the two join into one paced line that uses the credits saved during the stall.
-* A pacer slower than the source, for example by an Mvid rounded down, falls behind by that fraction of
-  Htotal on every line, and the lag is cleared in each vertical blanking. The lag adds to what the FIFO
-  holds anyway, the entries that arrive before a line starts and those that the link delivers ahead of
-  the pixel rate. At 3840x2160 and 24 Hz on HBR3 (Htotal 5,500, 15,000 symbol times a line) these reach
-  80 entries (160 pixels) in simulation, so the FIFO allows a rate error of (1,024 - 160) / (5,500 x
-  2,159), or 7.3 x 10^-5. A source that sends Mvid 12,014 for 12,014.93 at Nvid 32,768 is 7.8 x 10^-5
-  slow. Its lines start 1.5 cycles later on each line than the received lines (1.46 to 1.54 measured), and by
-  this count the FIFO overflows at about line 2,000 of a whole frame.
+* A pacer slower than the source, for example by an Mvid rounded down, would fall behind by that
+  fraction of Htotal on every line. The line start latency check below stops the lag.
+
+Line start latency
+~~~~~~~~~~~~~~~~~~
+
+Lines that are late are found by how long their first entry waited. The pixel FIFO reports each line
+start that it stores, and the pacer stamps it with a 12-bit count of released symbol times. When that
+entry leaves the head, its latency is the count's difference from the stamp. A line that keeps to the
+received lines leaves at most twice the fill length after it is stored (see FILL), and the transfer
+unit in which a line's first pixels arrive adds up to 64 symbol times. A line that leaves more than
+twice the fill length plus 64 symbol times after it was stored has fallen behind. The blanking after it
+is counted from two positions fewer (Htotal minus Hwidth minus 2, at least 0), and the line after it
+starts two pixel times earlier. The limit is 304 symbol times at HBR3 (fill length 120).
+
+The pacer keeps stamps for the two oldest stored line starts. A line start stored behind two others
+gets none, and its latency is not taken, so a late flag is set only by a measured latency. Lines of
+vertical blanking bring no entries, and the first line of a frame is measured like any other.
+
+The correction is at most two pixel times a line. A pacer slower than the source by less than 2 /
+Htotal, which covers Mvid rounded down by less than 1 at Nvid 32,768 on any line of fewer than 65,536
+symbol times, therefore stays at the limit instead of falling further behind. At 3840x2160 and 24 Hz on
+HBR3, Mvid 12,014 for 12,014.93 leaves the pacer 0.43 pixel times a line slow. Without the correction
+the lag would reach the FIFO's 1,024 pixels near line 2,000 of a frame. With it, the line starts reach the limit
+after about 160 lines and stay there. At the limit a line start waits 304 symbol times, in which about
+56 entries (112 pixels) arrive behind it, against the FIFO's 512. These figures are calculated from the
+rates and have not been simulated over a whole frame. The bench's lag case shows the limit at work within a frame of 120 lines (see
+:doc:`verification_top`). A pacer faster than the source needs no correction: its BLANK ends before
+the next line's first entry arrives, and the line waits in ACTIVE for it.
 
 A worked example has four lanes at 8 bpc, Hwidth 96, Htotal 120, Mvid 3 and Nvid 4. Mvid minus Nvid is
 -1 and Mvid minus twice Nvid is -5.

@@ -206,7 +206,7 @@ Review cases
 ~~~~~~~~~~~~
 
 The cases that came out of the design review (:doc:`design_review`), the later cases that probe the
-deskew and the marker logic, and two on the pixel output share the run ``review``, because the bench
+deskew and the marker logic, and three on the pixel output share the run ``review``, because the bench
 holds at most twelve runs. Each case reads its own case file and can also run alone with ``+test=NAME``.
 All run at HBR3 with four lanes, and all but pm_hunt with FEC off.
 
@@ -255,6 +255,12 @@ rounding      3840x2160 at 24 Hz on HBR3: 8 bpc, Htotal 5,500,    every entry, s
               32,768, MSA as the CTA timing gives; six active     the pacing bounds; every line start within the blanking
               lines after two vertical blanking lines of 600      case's span after lane 0 sends its BE; prints the lag of
               symbols                                             the line starts per line and over 2,159 lines
+lag           8 bpc, Hwidth 96, Htotal 200, 397 symbol times a    every entry, so none lost or repeated; no overflow; each
+              line, Mvid 64 at Nvid 128 (0.75% below the          line's duration against its credits; Htotal between line
+              stream's rate), FEC off, 120 active lines           starts within the pacing bounds; every line start no later
+                                                                  after its BE than the latency limit allows, the limit
+                                                                  reached, and the last 40 line starts within two
+                                                                  corrections of each other
 ============  ==================================================  ==========================================================
 
 In pm_hunt the generator checks that every lock point in the lead meets the damaged PM first, that no
@@ -284,10 +290,21 @@ cycles. With the read issue limited to two entries in flight the run fails after
 The rounding case cuts the frame to six lines, because the pacer works line by line and a whole frame
 would take about 43 million core cycles. Each line is 19,630 core cycles, which makes it the longest case
 (about 3.4 s). The pacer runs 7.8 x 10^-5 slow, so each line starts about 1.5 cycles later after its BE
-than the one before. The case measures this (1.46 cycles a line alone, 1.54 in the review run) by a least-squares fit over
-the line starts and prints it with the lag that it gives over a frame of 2,160 lines (881 and 933 pixels). The
-checks hold over six lines. Over a whole frame this lag and the 160 pixels that the FIFO holds anyway
-pass its 1,024 pixels (see :doc:`top`, the M/N pacer), which no run of the bench can reach.
+than the one before. The case measures this (1.46 cycles a line alone, 1.34 in the review run) by a
+least-squares fit over the line starts and prints it with the lag that it would give over a frame of
+2,160 lines without the pacer's line start latency check (881 and 812 pixels). Six lines stay far below
+that check's limit, which this lag reaches after about 160 lines.
+
+The lag case shows the check at work within a short frame. Its pacer is 0.75% slow (Mvid 64 at Nvid
+128 for 200 pixels in 397 symbol times), 1.5 pixel times a line, on 120 lines with FEC off, so that
+the line start latency carries no block spread. Line 0 starts from IDLE after the fill length, 870
+cycles after lane 0 sends its BE in the review run. Every later line must start at most (f + 64 + 4 /
+m + J) / r + 4 cycles later than line 0 does, where f = 508 (1 - r) is the fill length and m = Mvid /
+Nvid; this is the latency limit with one line's lag and one correction above it. The latency must also
+come within 32 symbol times of the limit, so that the correction is seen to act, and over the last 40
+lines it must stay within (8 / m + J) / r + 4 cycles. With the correction the latency stops at 1,069
+cycles against a bound of 1,138; with the pacer of run 020, which has no correction, line 68 starts
+1,141 cycles after its BE, past the bound, and the case fails there.
 
 A lock loss drops the blocks that the lanes' FEC path still holds, about two of them, so every link reset
 in these cases comes at least two blocks after the last active line. A part with a link reset has 15
