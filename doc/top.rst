@@ -306,17 +306,21 @@ Line start latency
 ~~~~~~~~~~~~~~~~~~
 
 Lines that are late are found by how long their first entry waited. The pixel FIFO reports each line
-start that it stores, and the pacer stamps it with a 12-bit count of released symbol times. When that
-entry leaves the head, its latency is the count's difference from the stamp. A line that keeps to the
-received lines leaves at most twice the fill length after it is stored (see FILL), and the transfer
-unit in which a line's first pixels arrive adds up to 64 symbol times. A line that leaves more than
-twice the fill length plus 64 symbol times after it was stored has fallen behind. The blanking after it
-is counted from two positions fewer (Htotal minus Hwidth minus 2, at least 0), and the line after it
-starts two pixel times earlier. The limit is 304 symbol times at HBR3 (fill length 120).
+start that it stores. A line that keeps to the received lines leaves the head at most twice the fill
+length after it is stored (see FILL), and the transfer unit in which a line's first pixels arrive adds
+up to 64 symbol times. A line start that the FIFO stores while it holds no other line start is timed:
+an 11-bit count is loaded with twice the fill length plus 64 and counts released symbol times down to 0.
+That line start is the oldest in the FIFO, so the next one to leave the head is the timed one. If the
+count has reached 0 when it leaves, the line has fallen behind, and the late flag is set; otherwise it
+is cleared. While the late flag is set, BLANK ends as soon as two or fewer positions are left, so the
+next line starts up to two pixel times earlier. The flag changes only when a timed line start leaves.
+The limit is 304 symbol times at HBR3 (fill length 120).
 
-The pacer keeps stamps for the two oldest stored line starts. A line start stored behind two others
-gets none, and its latency is not taken, so a late flag is set only by a measured latency. Lines of
-vertical blanking bring no entries, and the first line of a frame is measured like any other.
+Only lines longer than their own latency are timed, since a line start stored while the one before it
+still waits is not. At the limit that is about 370 symbol times at HBR3 (the limit and one transfer
+unit), far below the lines of any video format (5,955 symbol times at 3840x2160 and 60 Hz with reduced
+blanking). A line start that is not timed leaves the flag as it is, so a pacer whose lag has grown past
+a line's length keeps shortening its blanking until its lines are timed again.
 
 The correction is at most two pixel times a line. A pacer slower than the source by less than 2 /
 Htotal, which covers Mvid rounded down by less than 1 at Nvid 32,768 on any line of fewer than 65,536

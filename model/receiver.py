@@ -411,23 +411,21 @@ class Pacer:
     waits in FILL for as many released symbol times as the last 508-cycle window had cycles without a
     release.
 
-    store_line_start() tells the pacer that the FIFO stored a line's first entry. The two oldest stored
-    line starts are stamped with a count of released symbol times, and a line whose first entry leaves
-    more than twice the fill length plus 64 symbol times after it was stored started late: the blanking
-    after it is two positions shorter. The RTL registers the store, so the stamp is taken one cycle
-    later."""
+    store_line_start() tells the pacer that the FIFO stored a line's first entry. A line start stored
+    while no other waits is timed in released symbol times, and when it leaves, the line is late if
+    it waited twice the fill length plus 64 symbol times or more. After a late line BLANK ends two
+    positions early. The late flag changes only when a timed line start leaves. The RTL registers the
+    store, so its count starts one cycle later."""
 
     CREDIT_LIMIT = 1023
     WINDOW = 508
     LAG_MARGIN = 64
     SHORTENING = 2
-    STAMPS = 2
 
     def __init__(self, mvid, nvid, htotal, hwidth):
         self.mvid = mvid
         self.nvid = nvid
         self.blank_length = max(0, htotal - hwidth)
-        self.blank_short = max(0, htotal - hwidth - self.SHORTENING)
         self.symbol_count = 0
         self.pending = []
         self.stored = False
@@ -443,23 +441,21 @@ class Pacer:
     def store_line_start(self):
         self.stored = True
 
-    def _load(self):
-        return self.blank_short if self.late else self.blank_length
-
     def _leave(self, head):
-        """The head leaves: take a line start's latency, and restart the count."""
+        """The head leaves: take a timed line start's latency, and restart the count."""
         if head[1] and self.pending:
-            stamp = self.pending.pop(0)
-            limit = 2 * self.lag_fill + self.LAG_MARGIN
-            self.late = stamp is not None and self.symbol_count - stamp > limit
-        self.remaining = self._load()
+            timed = self.pending.pop(0)
+            if timed is not None:
+                stamp, limit = timed
+                self.late = self.symbol_count - stamp >= limit
+        self.remaining = self.blank_length
 
     def step(self, released, head=None):
         """head is None or (pixel count, line start, line end). Returns True when head leaves."""
         fill_length = self.fill_length
-        self.lag_fill = fill_length
         if self.stored:
-            self.pending.append(self.symbol_count if len(self.pending) < self.STAMPS else None)
+            timed = (self.symbol_count, 2 * fill_length + self.LAG_MARGIN)
+            self.pending.append(None if self.pending else timed)
             self.stored = False
         self.symbol_count += 1 if released else 0
         self.window_idle += 0 if released else 1
@@ -511,7 +507,7 @@ class Pacer:
         advance = min(self.credits, 2, self.remaining)
         self.credits -= advance
         self.remaining -= advance
-        if self.remaining == 0:
+        if self.remaining == 0 or (self.late and self.remaining <= self.SHORTENING):
             self.phase = "active" if head is not None else "idle"
             self.remaining = self.blank_length
         return False

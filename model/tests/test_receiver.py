@@ -196,7 +196,6 @@ def line_start_latencies(shortening, lines=300, period=397):
     from each line start's store to its departure."""
     pacer = Pacer(64, 128, 200, 96)
     pacer.SHORTENING = shortening
-    pacer.blank_short = max(0, pacer.blank_length - shortening)
     arrivals = [(line * period + 4 * k, (2, k == 0, k == 47)) for line in range(lines) for k in range(48)]
     latencies = []
     next_arrival = 0

@@ -45,17 +45,13 @@ module dprx_pacer (
     end
   end
 
-  // horizontal blanking in pixel positions, and two less for a line that started late
+  // horizontal blanking in pixel positions
   reg  [15:0] blank_length;
-  reg  [15:0] blank_short;
   wire [16:0] blank_difference = {1'b0, htotal} - {1'b0, hwidth};
-  wire [16:0] short_difference = blank_difference - 17'd2;
 
   always @(posedge clk) begin
-    if (msa_new) begin
+    if (msa_new)
       blank_length <= blank_difference[16] ? 16'd0 : blank_difference[15:0];
-      blank_short <= short_difference[16] ? 16'd0 : short_difference[15:0];
-    end
   end
 
   always @(posedge clk) begin
@@ -107,70 +103,48 @@ module dprx_pacer (
   end
 
   // line start latency
-  // Every line start that the FIFO stores is stamped with a count of released symbol times, and its
-  // latency is taken when it leaves the head. A line that keeps to the received lines leaves at most
-  // twice the fill length after it is stored. One that leaves more than twice the fill length plus 64
-  // symbol times after it is stored has fallen behind the received lines, as a pacer slower than the
-  // source does, and the blanking after it is two positions shorter. The stamps of the two oldest line
-  // starts are kept; a line start stored behind two others gets none, and its latency is not taken.
+  // A line that keeps to the received lines leaves the head at most twice the fill length after the
+  // FIFO stored its first entry. One that leaves twice the fill length plus 64 released symbol times
+  // after it was stored or later has fallen behind, as a pacer slower than the source does, and the
+  // blanking after it ends two positions early. Only a line start that the FIFO stores while it holds
+  // no other is timed, by a count down from that limit; it is then the oldest, so the next line start
+  // to leave is the timed one. The late flag changes only when a timed line start leaves.
   reg         stored_start;
-  reg  [11:0] symbol_count;
   reg  [9:0]  starts_pending;
-  reg  [11:0] stamp0;
-  reg  [11:0] stamp1;
-  reg         stamp0_valid;
-  reg         stamp1_valid;
-  reg  [10:0] lag_limit;
+  reg         timing;
+  reg  [10:0] countdown;
   reg         late;
   wire        start_left = moved & head_line_start;
-  wire [11:0] start_latency = symbol_count - stamp0;
-  wire        start_late = stamp0_valid & (start_latency > {1'b0, lag_limit});
-  wire        stamp_first = stored_start & (starts_pending == 10'd0);
-  wire        stamp_second = stored_start & (starts_pending == 10'd1);
-  wire        stamp_behind = stored_start & (starts_pending == 10'd2);
+  wire [10:0] lag_limit = {1'b0, fill_length, 1'b0} + 11'd64;
+  wire        time_kept = stored_start & (starts_pending == 10'd0);
+  wire        time_left = stored_start & (starts_pending == 10'd1);
 
   always @(posedge clk) begin
     if (!rst_n) begin
       stored_start <= 1'b0;
-      symbol_count <= 12'd0;
-      lag_limit <= 11'd64;
+      starts_pending <= 10'd0;
+      timing <= 1'b0;
+      late <= 1'b0;
     end else begin
       stored_start <= stored_line_start;
-      symbol_count <= symbol_count + {11'd0, symbol_time};
-      lag_limit <= {1'b0, fill_length, 1'b0} + 11'd64;
+      if (start_left) begin
+        starts_pending <= starts_pending + {9'd0, stored_start} - 10'd1;
+        timing <= time_left;
+        if (timing)
+          late <= countdown == 11'd0;
+      end else begin
+        starts_pending <= starts_pending + {9'd0, stored_start};
+        timing <= timing | time_kept;
+      end
     end
   end
 
-  // Without a start leaving, a stored start takes the first free stamp. With one leaving, the second
-  // stamp moves up, and a start stored in the same cycle takes the place that the move frees.
+  // The count has no reset: timing, which is reset, is set only together with its load.
   always @(posedge clk) begin
-    if (!rst_n) begin
-      starts_pending <= 10'd0;
-      stamp0_valid <= 1'b0;
-      stamp1_valid <= 1'b0;
-      late <= 1'b0;
-    end else if (start_left) begin
-      starts_pending <= starts_pending + {9'd0, stored_start} - 10'd1;
-      stamp0_valid <= stamp_second | ((starts_pending != 10'd1) & stamp1_valid);
-      stamp1_valid <= stamp_behind;
-      late <= start_late;
-    end else begin
-      starts_pending <= starts_pending + {9'd0, stored_start};
-      stamp0_valid <= stamp_first | stamp0_valid;
-      stamp1_valid <= stamp_second | stamp1_valid;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (start_left) begin
-      stamp0 <= stamp_second ? symbol_count : stamp1;
-      stamp1 <= symbol_count;
-    end else begin
-      if (stamp_first)
-        stamp0 <= symbol_count;
-      if (stamp_second)
-        stamp1 <= symbol_count;
-    end
+    if (start_left ? time_left : time_kept)
+      countdown <= lag_limit;
+    else if (symbol_time & (countdown != 11'd0))
+      countdown <= countdown - 11'd1;
   end
 
   // credits and blanking count
@@ -186,7 +160,9 @@ module dprx_pacer (
   wire        two_left = remaining[15:1] != 15'd0;
   wire [1:0]  entry_pixels = head_second ? 2'd2 : 2'd1;
   wire [1:0]  blank_step = (two_credits & two_left) ? 2'd2 : ((one_credit & one_left) ? 2'd1 : 2'd0);
-  wire        blank_done = (remaining[15:2] == 14'd0) & (remaining[1:0] == blank_step);
+  wire [3:0]  late_step = {2'b00, blank_step} + 4'd2;
+  wire        blank_done = ((remaining[15:2] == 14'd0) & (remaining[1:0] == blank_step)) |
+                           (late & (remaining[15:3] == 13'd0) & ({1'b0, remaining[2:0]} <= late_step));
   wire        gap_done = (remaining[15:2] == 14'd0) & (remaining[1:0] < gain);
   wire [1:0]  kept_used = (phase == BLANK) ? blank_step : 2'd0;
   wire [10:0] credits_gained = {1'b0, credits} + {9'd0, gain};
@@ -209,7 +185,7 @@ module dprx_pacer (
   // phase and count without a move, then the move selected last
   // Every move restarts the count at the blanking length, so BLANK after a line end lasts Htotal minus
   // Hwidth positions however short the line was, and the next line keeps to the received lines after a
-  // lock loss. After a line that started late the count restarts two positions lower.
+  // lock loss.
   reg  [1:0]  phase_kept;
   reg  [15:0] remaining_kept;
   wire [1:0]  phase_spent = head_line_end ? BLANK : ACTIVE;
@@ -219,6 +195,7 @@ module dprx_pacer (
     remaining_kept = remaining;
     case (phase)
       BLANK: begin
+        // after a late line the last two positions are not counted
         if (blank_done) begin
           phase_kept = head_valid ? ACTIVE : IDLE;
           remaining_kept = blank_length;
@@ -260,7 +237,7 @@ module dprx_pacer (
   // The count has no reset, which keeps a gate off the path from pix_ready. IDLE ignores it and every
   // way out of IDLE loads it.
   always @(posedge clk) begin
-    remaining <= moved ? (late ? blank_short : blank_length) : remaining_kept;
+    remaining <= moved ? blank_length : remaining_kept;
   end
 
 endmodule
