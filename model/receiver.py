@@ -415,7 +415,7 @@ class Pacer:
     while no other waits is timed in released symbol times, and when it leaves, the line is late if
     it waited twice the fill length plus 64 symbol times or more. After a late line BLANK ends two
     positions early. The late flag changes only when a timed line start leaves. The RTL registers the
-    store, so its count starts one cycle later."""
+    store and the departure, so both take effect one cycle later."""
 
     CREDIT_LIMIT = 1023
     WINDOW = 508

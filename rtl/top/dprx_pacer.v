@@ -108,40 +108,45 @@ module dprx_pacer (
   // after it was stored or later has fallen behind, as a pacer slower than the source does, and the
   // blanking after it ends two positions early. Only a line start that the FIFO stores while it holds
   // no other is timed, by a count down from that limit; it is then the oldest, so the next line start
-  // to leave is the timed one. The late flag changes only when a timed line start leaves.
+  // to leave is the timed one. The late flag changes only when a timed line start leaves. Stores and
+  // departures are registered first, so that moved drives one flop here.
   reg         stored_start;
+  reg         start_left;
   reg  [9:0]  starts_pending;
   reg         timing;
   reg  [10:0] countdown;
   reg         late;
-  wire        start_left = moved & head_line_start;
   wire [10:0] lag_limit = {1'b0, fill_length, 1'b0} + 11'd64;
-  wire        time_kept = stored_start & (starts_pending == 10'd0);
-  wire        time_left = stored_start & (starts_pending == 10'd1);
+  wire        pending_none = starts_pending == 10'd0;
+  wire        pending_one = starts_pending == 10'd1;
+  wire        time_start = stored_start & (start_left ? pending_one : pending_none);
+  wire        count_up = stored_start & ~start_left;
+  wire        count_down = start_left & ~stored_start;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       stored_start <= 1'b0;
+      start_left <= 1'b0;
       starts_pending <= 10'd0;
       timing <= 1'b0;
       late <= 1'b0;
     end else begin
       stored_start <= stored_line_start;
+      start_left <= moved & head_line_start;
+      if (count_up | count_down)
+        starts_pending <= starts_pending + {{9{count_down}}, 1'b1};
       if (start_left) begin
-        starts_pending <= starts_pending + {9'd0, stored_start} - 10'd1;
-        timing <= time_left;
+        timing <= time_start;
         if (timing)
           late <= countdown == 11'd0;
-      end else begin
-        starts_pending <= starts_pending + {9'd0, stored_start};
-        timing <= timing | time_kept;
-      end
+      end else if (time_start)
+        timing <= 1'b1;
     end
   end
 
   // The count has no reset: timing, which is reset, is set only together with its load.
   always @(posedge clk) begin
-    if (start_left ? time_left : time_kept)
+    if (time_start)
       countdown <= lag_limit;
     else if (symbol_time & (countdown != 11'd0))
       countdown <= countdown - 11'd1;
