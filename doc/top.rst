@@ -314,7 +314,8 @@ That line start is the oldest in the FIFO, so the next one to leave the head is 
 count has reached 0 when it leaves, the line has fallen behind, and the late flag is set; otherwise it
 is cleared. While the late flag is set, BLANK ends as soon as two or fewer positions are left, so the
 next line starts up to two pixel times earlier. The flag changes only when a timed line start leaves.
-The limit is 304 symbol times at HBR3 (fill length 120).
+Stores and departures reach this logic through flops, a cycle late, so that pix_ready drives only one
+more flop. The limit is 304 symbol times at HBR3 (fill length 120).
 
 Only lines longer than their own latency are timed, since a line start stored while the one before it
 still waits is not. At the limit that is about 370 symbol times at HBR3 (the limit and one transfer
@@ -326,11 +327,11 @@ The correction is at most two pixel times a line. A pacer slower than the source
 Htotal, which covers Mvid rounded down by less than 1 at Nvid 32,768 on any line of fewer than 65,536
 symbol times, therefore stays at the limit instead of falling further behind. At 3840x2160 and 24 Hz on
 HBR3, Mvid 12,014 for 12,014.93 leaves the pacer 0.43 pixel times a line slow. Without the correction
-the lag would reach the FIFO's 1,024 pixels near line 2,000 of a frame. With it, the line starts reach the limit
-after about 160 lines and stay there. At the limit a line start waits 304 symbol times, in which about
-56 entries (112 pixels) arrive behind it, against the FIFO's 512. These figures are calculated from the
-rates and have not been simulated over a whole frame. The bench's lag case shows the limit at work within a frame of 120 lines (see
-:doc:`verification_top`). A pacer faster than the source needs no correction: its BLANK ends before
+the lag would reach the FIFO's 1,024 pixels near line 2,000 of a frame. With it, the line starts reach
+the limit after about 160 lines and stay there. At the limit a line start waits 304 symbol times, in
+which about 56 entries (112 pixels) arrive behind it, against the FIFO's 512. These figures are
+calculated from the rates and have not been simulated over a whole frame. The bench's lag case shows
+the limit at work within a frame of 120 lines (see :doc:`verification_top`). A pacer faster than the source needs no correction: its BLANK ends before
 the next line's first entry arrives, and the line waits in ACTIVE for it.
 
 A worked example has four lanes at 8 bpc, Hwidth 96, Htotal 120, Mvid 3 and Nvid 4. Mvid minus Nvid is
