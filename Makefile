@@ -399,6 +399,7 @@ signoff:
 	$(SIGNOFF_BUILD) LANE_VIEW_SOURCE=routed KIT_UPDATE=1 check-eco-top || failed="$$failed top-eco-check"; \
 	signoff run signoff/dprx_eco.toml -j $(SIGNOFF_THREADS) || failed="$$failed signoff-top-eco"; \
 	$(SIGNOFF_BUILD) LANE_VIEW_SOURCE=routed check-floorplan check-scan check-reset check-vt check-flat-timing \
+	  check-flat-timing-eco \
 	  || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
 

@@ -200,7 +200,10 @@ levels' netlists as the sign-off runs wrote them (``build/signoff/dprx/layout/fi
 top's SPEF and the partition's SPEF once for each of the four instances (``read_spef -path``), and
 applies the top's functional SDC with propagated clocks. Each corner is timed in an OpenSTA session of
 its own (``make check-flat-timing-slow`` and ``-fast``), with the platform's 15 libraries of the
-corner and the banks' typical view.
+corner and the banks' typical view. ``make check-flat-timing-eco`` does the same on the ECO'd
+netlists and parasitics that the two ECO configurations' sign-off runs wrote
+(``build/signoff/dprx_eco`` and ``build/signoff/dprx_lane_eco``), into ``build/checks/flat_eco``, and
+``make signoff`` runs both.
 
 Each run reports setup and hold over both levels, and the arrival of core_clk at every flop of both
 levels: the late arrival at the slow corner, the early arrival at the fast corner, their spread, and

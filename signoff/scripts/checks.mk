@@ -93,9 +93,14 @@ FLAT_DIR := $(CHECKS_DIR)/flat
 FLAT_LANE_OUT ?= $(BUILD)/signoff/dprx_lane
 FLAT_TOP_OUT ?= $(BUILD)/signoff/dprx
 
-.PHONY: check-flat-timing check-flat-timing-slow check-flat-timing-fast
+.PHONY: check-flat-timing check-flat-timing-slow check-flat-timing-fast check-flat-timing-eco
 
 check-flat-timing: check-flat-timing-slow check-flat-timing-fast
+
+# the same on the ECO'd netlists and parasitics, which the ECO configurations' sign-off runs extracted
+check-flat-timing-eco:
+	$(MAKE) --no-print-directory check-flat-timing FLAT_LANE_OUT=$(BUILD)/signoff/dprx_lane_eco \
+	  FLAT_TOP_OUT=$(BUILD)/signoff/dprx_eco FLAT_DIR=$(CHECKS_DIR)/flat_eco
 
 FLAT_SPEF_slow := SS
 FLAT_SPEF_fast := FF
