@@ -331,8 +331,9 @@ the lag would reach the FIFO's 1,024 pixels near line 2,000 of a frame. With it,
 the limit after about 160 lines and stay there. At the limit a line start waits 304 symbol times, in
 which about 56 entries (112 pixels) arrive behind it, against the FIFO's 512. These figures are
 calculated from the rates and have not been simulated over a whole frame. The bench's lag case shows
-the limit at work within a frame of 120 lines (see :doc:`verification_top`). A pacer faster than the source needs no correction: its BLANK ends before
-the next line's first entry arrives, and the line waits in ACTIVE for it.
+the limit at work within a frame of 120 lines (see :doc:`verification_top`). A pacer faster than the source needs no correction: once its BLANK ends
+before the next line's first entry has arrived, it falls to IDLE, and that line starts after FILL, at
+the latency of a frame's first line, so its line period is longer by up to the spread.
 
 A worked example has four lanes at 8 bpc, Hwidth 96, Htotal 120, Mvid 3 and Nvid 4. Mvid minus Nvid is
 -1 and Mvid minus twice Nvid is -5.

@@ -702,6 +702,7 @@ module dprx_tb;
       "overflow": overflow_mark(id);
       "pm_hunt": pm_hunt_mark(id);
       "slip_relock": slip_relock_mark(id);
+      "lag": lag_mark(id);
       default: fail($sformatf("mark %0d has no action in this run", id));
     endcase
   endtask
@@ -1435,11 +1436,30 @@ module dprx_tb;
 
   // lag
   // Mvid 64 at Nvid 128 for 200 pixels in 397 symbol times leaves the pacer 0.75% slow, 1.5 pixels a
-  // line, on 120 lines with FEC off, so that a line's latency carries no block spread. Line 0 starts
-  // from IDLE after the fill length, and a line that keeps to the received lines leaves at most twice
-  // the fill length plus 64 symbol times after it is stored, after which the blanking is two positions
-  // shorter until the lag is back under that limit. Without the correction the latency grows by 3.9
-  // cycles a line and passes the bound near line 60.
+  // line, with FEC off, so that a line's latency carries no block spread. A core reset in the first
+  // frame, while line starts wait in the FIFO and before the lag reaches the pacer's limit, ends that
+  // frame; the checks hold over the 120 lines of the second. Its line 0 starts from IDLE after the fill
+  // length, and a line that keeps to the received lines leaves at most twice the fill length plus 64
+  // symbol times after it is stored, after which the blanking is two positions shorter until the lag
+  // is back under that limit. Without the correction the latency grows by 3.9 cycles a line and passes
+  // the bound near line 60.
+  task automatic lag_mark(int id);
+    if (id != 2) begin
+      fail($sformatf("mark %0d has no action in lag", id));
+      return;
+    end
+    @(posedge apb_clk);
+    #1 core_rst_n = 1'b0;
+    open_window(1500, 0);
+    require_frame_start = 1'b1;
+    #100;
+    @(posedge apb_clk);
+    #1 core_rst_n = 1'b1;
+    repeat (3) @(posedge apb_clk);
+    write_register(REG_CTRL, case_ctrl);
+    $display("lag: core reset in the first frame at core cycle %0d", core_cycle);
+  endtask
+
   task automatic test_lag();
     real rate;
     real ratio;
@@ -1450,6 +1470,7 @@ module dprx_tb;
     real bound;
     real reached;
     real band;
+    int start;
     int first;
     int next;
     int spacing;
@@ -1461,9 +1482,14 @@ module dprx_tb;
     rate = 2.0 * core_period / link_period[0];
     fill = 508.0 * (1.0 - rate);
     run_stream(60000);
-    if (line_count < 100)
-      fail($sformatf("lag case has %0d lines, fewer than 100", line_count));
-    for (int line = 0; line < line_count; line++) begin
+    // the checked frame starts at the last frame start
+    start = 0;
+    for (int line = 0; line < line_count; line++)
+      if (expected[line_entry[line]][60])
+        start = line;
+    if (line_count - start < 100)
+      fail($sformatf("lag case checks %0d lines, fewer than 100", line_count - start));
+    for (int line = start; line < line_count; line++) begin
       check_line_time(line, rate, jitter);
       first = line_entry[line];
       latency[line] = entry_cycle[first] - word_cycle[line_word[line]];
@@ -1478,19 +1504,19 @@ module dprx_tb;
                          line + 1, spacing, line, line_htotal[line], low, high));
       end
     end
-    ratio = real'(line_mvid[0]) / real'(line_nvid[0]);
-    // latency limit over line 0, and the level that shows the limit was reached
-    bound = latency[0] + (fill + 64.0 + 4.0 / ratio + jitter) / rate + 4.0;
-    reached = latency[0] + (fill + 32.0) / rate;
-    latency_max = latency[0];
-    for (int line = 0; line < line_count; line++) begin
-      if (line % 10 == 0 || line == line_count - 1)
-        $display("lag: line %0d starts %0d cycles after lane 0 sent its BE", line, latency[line]);
+    ratio = real'(line_mvid[start]) / real'(line_nvid[start]);
+    // latency limit over the frame's first line, and the level that shows the limit was reached
+    bound = latency[start] + (fill + 64.0 + 4.0 / ratio + jitter) / rate + 4.0;
+    reached = latency[start] + (fill + 32.0) / rate;
+    latency_max = latency[start];
+    for (int line = start; line < line_count; line++) begin
+      if ((line - start) % 10 == 0 || line == line_count - 1)
+        $display("lag: line %0d starts %0d cycles after lane 0 sent its BE", line - start, latency[line]);
       if (latency[line] > latency_max)
         latency_max = latency[line];
       if (latency[line] > bound)
         fail($sformatf("line %0d starts %0d cycles after its BE, later than the pacer's limit allows (%0.1f)",
-                       line, latency[line], bound));
+                       line - start, latency[line], bound));
     end
     if (latency_max < reached)
       fail($sformatf("the lag never reached the pacer's limit: at most %0d cycles after the BE, %0.1f needed",
@@ -1509,7 +1535,7 @@ module dprx_tb;
       fail($sformatf("the last 40 lines start %0d to %0d cycles after their BE, more than %0.1f apart",
                      tail_min, tail_max, band));
     $display("lag: line 0 starts %0d cycles after its BE, later lines at most %0d (limit %0.1f), the last 40 within %0d to %0d",
-             latency[0], latency_max, bound, tail_min, tail_max);
+             latency[start], latency_max, bound, tail_min, tail_max);
   endtask
 
   // review cases, one run

@@ -838,21 +838,33 @@ def lag():
     # Mvid rounded down at a small Nvid: 64 / 128 for 200 pixels in 397 symbol times, 0.75% slow, so
     # the pacer would fall behind by 1.5 pixels a line. The lines are short, and FEC is off, so that the
     # line start latency carries no block spread and the lag reaches the pacer's limit within the frame.
-    part = config(lanes=4, bpc=8, hwidth=96, htotal=200, line_symbols=397, tu_data=26, mvid=64, nvid=128,
-                  vheight=120, vblank_lines=2, frames=1, idle_symbols=512, idle_interval=64, lead_lines=2,
-                  seed=201)
-    built = expect(compose([part], trail=1500), lock_markers=(4, 5, 6, 7, 8))
-    config_of = built.configs[0]
+    # A core reset in the first frame, while line starts wait in the FIFO and before the lag reaches the
+    # limit, comes ahead of the checked second frame, whose 120 lines must keep to the limit again.
+    timing = dict(lanes=4, bpc=8, hwidth=96, htotal=200, line_symbols=397, tu_data=26, mvid=64, nvid=128,
+                  vblank_lines=2, frames=1)
+    parts = [config(vheight=24, idle_symbols=512, idle_interval=64, lead_lines=2, seed=201, **timing),
+             config(vheight=120, lead_lines=0, sr_first=0, seed=202, **timing)]
+    built = expect(compose(parts, trail=1500), lock_markers=(4, 5, 6, 7, 8))
+    config_of = built.configs[1]
     lag = config_of.htotal - config_of.mvid * config_of.line_symbols / config_of.nvid
     if not 1.0 < lag < 2.0:
         raise ValueError("lag: the pacer does not fall behind by one to two pixels a line")
     case = Case("lag", seed=201)
     case.ctrl = ctrl_value(4, False, True)
-    case.add(built, (3, 11, 6, 14), (0, 1, 2, 1))
+    offsets = (3, 11, 6, 14)
+    base = case.add(built, offsets, (0, 1, 2, 1))
+    line = config_of.line_symbols
+    case.mark(2, case.word_of(base, built, built.part_starts[0] + (2 + 2 + LAG_RESET_LINE) * line
+                              + LAG_RESET_SYMBOL, offsets[0]))
     case.register(REG_STATUS, STATUS_ALIGNED | STATUS_LOCKED | STATUS_MSA_VALID)
-    case.register(REG_IRQ_STATUS, 0, mask=IRQ_LOCK_LOST | IRQ_OVERFLOW)
+    case.register(REG_IRQ_STATUS, 0, mask=IRQ_OVERFLOW)
     case.msa_registers(config_of)
     return case
+
+
+# the core reset of the lag case: active line and symbol of the first frame at which lane 0 sends it
+LAG_RESET_LINE = 12
+LAG_RESET_SYMBOL = 100
 
 
 CASES = {"workload": workload, "saturate": saturate, "lanes": lanes, "formats": formats, "pacing": pacing,
