@@ -57,8 +57,9 @@ pix_data and pix_flags come from flops at the pins and hold while pix_ready is 0
 stream order, never repeated and never dropped once written into the pixel FIFO. pix_valid never
 depends combinationally on pix_ready. The rate at which entries become valid is set by the M/N pacer
 (:doc:`top`), so pix_ready held at 1 gives the stream's pixel rate and pix_ready held at 0 fills the
-pixel FIFO. Each line takes Htotal pixel times at the port, and the first line after vertical blanking
-leaves at the stream rate. While the FIFO holds entries of a line and the pacer has the credits for them,
+pixel FIFO. Each line takes Htotal pixel times at the port, two fewer after a line that left late
+against the received lines (a pacer slower than the source, for example by an Mvid rounded down), and
+the first line after vertical blanking leaves at the stream rate. While the FIFO holds entries of a line and the pacer has the credits for them,
 pix_valid is 1 in every cycle with pix_ready at 1, so one entry is transferred per cycle.
 
 The pixel FIFO holds 512 entries. When an entry from the unpacker finds it full, that entry and every

@@ -39,7 +39,8 @@ The top's lane receivers remove blanking, stuffing and control symbols, pass the
 parser, and the unpacker rebuilds pixels in the standard lane order (pixel i from lane i mod L). Two
 30-bit pixels and four flags make one pixel FIFO entry. The M/N pacer lets entries leave at the stream's
 pixel rate over a valid/ready port, one line every Htotal pixel times, each line started by its own
-received line. The FIFO's 512 entries (1,024 pixels) take up the transfer-unit fill and any short stall
+received line. A line that leaves late against the received lines, as behind a rounded-down Mvid,
+shortens the blanking after it by two pixel times, so the lag stays bounded. The FIFO's 512 entries (1,024 pixels) take up the transfer-unit fill and any short stall
 of the scaler. Its four banks are registered on both sides, so an entry written into the FIFO in core
 cycle w is on pix_* in cycle w + 5 at the earliest (measured in simulation), and one read in cycle t in
 cycle t + 3. A three-entry buffer in front of the pix_* flops covers this read latency, so that with
