@@ -404,6 +404,9 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
 
 # layout pictures of the final databases, M7 to M9 hidden (runs/img holds copies of them)
+# A picture reads a database that the build made and builds nothing: the database is not a
+# prerequisite, since make would otherwise rebuild the top on the placed partition's views (the
+# default LANE_VIEW_SOURCE) when a picture is asked for alone.
 PICTURE_WIDTH ?= 720
 .PHONY: picture picture-lane picture-top picture-eco-top
 picture: picture-lane picture-top
@@ -411,10 +414,11 @@ picture-lane: $(BUILD)/pictures/lane_final.png
 picture-top: $(BUILD)/pictures/top_final.png
 picture-eco-top: $(BUILD)/pictures/top_kit_update.png
 
-$(BUILD)/pictures/lane_final.png: $(BUILD)/lane/final.odb
-$(BUILD)/pictures/top_final.png: $(BUILD)/top/final.odb
-$(BUILD)/pictures/top_kit_update.png: $(BUILD)/top/kit_update.odb
-$(BUILD)/pictures/%.png: $(call stamp,flow/common/picture.tcl)
+PICTURE_DB_lane_final := $(BUILD)/lane/final.odb
+PICTURE_DB_top_final := $(BUILD)/top/final.odb
+PICTURE_DB_top_kit_update := $(BUILD)/top/kit_update.odb
+$(BUILD)/pictures/%.png: FORCE
+	@test -f "$(PICTURE_DB_$*)" || { echo "picture: $(PICTURE_DB_$*) is not built"; exit 1; }
 	mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen DPRX_PICTURE_DB=$(abspath $(filter %.odb,$^)) DPRX_PICTURE_PNG=$(abspath $@) \
+	QT_QPA_PLATFORM=offscreen DPRX_PICTURE_DB=$(abspath $(PICTURE_DB_$*)) DPRX_PICTURE_PNG=$(abspath $@) \
 	  DPRX_PICTURE_WIDTH=$(PICTURE_WIDTH) openroad -no_splash -exit flow/common/picture.tcl
