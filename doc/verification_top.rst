@@ -257,11 +257,11 @@ rounding      3840x2160 at 24 Hz on HBR3: 8 bpc, Htotal 5,500,    every entry, s
               symbols                                             the line starts per line and over 2,159 lines
 lag           8 bpc, Hwidth 96, Htotal 200, 397 symbol times a    every entry up to the reset and every entry of the second
               line, Mvid 64 at Nvid 128 (0.75% below the          frame, none lost or repeated; no overflow; in the second
-              stream's rate), FEC off; a core reset in the        frame each line's duration against its credits, Htotal
-              twelfth of 24 active lines, then a frame of 120     between line starts within the pacing bounds, every line
-              active lines                                        start no later after its BE than the latency limit
+              stream's rate), FEC off; pix_ready low and a core   frame each line's duration against its credits, Htotal
+              reset in the first of two frames (24 and 120        between line starts within the pacing bounds, every line
+              active lines)                                       start no later after its BE than the latency limit
                                                                   allows, the limit reached, and the last 40 line starts
-                                                                  within two corrections of each other
+                                                                  within a transfer unit and two corrections
 ============  ==================================================  ==========================================================
 
 In pm_hunt the generator checks that every lock point in the lead meets the damaged PM first, that no
@@ -298,18 +298,21 @@ that check's limit, which this lag reaches after about 160 lines.
 
 The lag case shows the check at work within a short frame. Its pacer is 0.75% slow (Mvid 64 at Nvid
 128 for 200 pixels in 397 symbol times), 1.5 pixel times a line, with FEC off, so that the line start
-latency carries no block spread. A core reset comes in the twelfth active line of a first frame of 24
-lines, while line starts wait in the FIFO and before the lag has reached the limit; the rest of that
-frame is skipped, and the checks hold over the 120 lines of the second frame. Its line 0 starts from
-IDLE after the fill length, 825 cycles after lane 0 sends its BE. Every later line must start at most
-(f + 64 + 4 / m + J) / r + 4 cycles later than line 0 does, where f = 508 (1 - r) is the fill length
-and m = Mvid / Nvid; this is the latency limit with one line's lag and one correction above it. The
-latency must also come within 32 symbol times of the limit, so that the correction is seen to act,
-and over the last 40 lines it must stay within (8 / m + J) / r + 4 cycles. With the correction the
-latency stops at 1,064 cycles against a bound of 1,093. The pacer of run 020, which has no correction,
-fails the case when its latency passes the bound. The core reset kills the sign-off mutant that drops
-the reset of the latency check's flops: the pending count then keeps the line starts that the reset
-removed, no later line start is timed, and the case fails.
+latency carries no block spread. In the thirteenth active line of a first frame of 24 lines the bench
+holds pix_ready at 0 for 1,300 cycles, so that line starts wait in the FIFO whatever the phase of the
+clocks, and then resets the core; the rest of that frame is skipped, and the checks hold over the 120
+lines of the second frame. Its line 0 starts from IDLE after the fill length, 753 cycles after lane 0
+sends its BE in the review run. Every later line must start at most (f + 128 + 4 / m + J) / r + 4
+cycles later than line 0 does, where f = 508 (1 - r) is the fill length and m = Mvid / Nvid: the
+latency limit, one transfer unit by which line 0 may have been stored early in its own line, and one
+line's lag and one correction above it. The latency must also come within 32 symbol times of the
+limit, so that the correction is seen to act, and over the last 40 lines it must stay within (64 + 8 /
+m + J) / r + 4 cycles, a transfer unit and two corrections. With the correction the latency stops at
+1,063 cycles against a bound of 1,105. The pacer of run 020, which has no correction, fails the case at
+line 91 (1,114 cycles against 1,109 when the case runs alone). The core reset kills the sign-off mutant
+that drops the reset of the latency check's flops: the pending count then keeps the line starts that
+the reset removed, no later line start is timed, and the case fails (line 55 starts 681 cycles after
+line 54 in the review run, outside the pacing bounds).
 
 A lock loss drops the blocks that the lanes' FEC path still holds, about two of them, so every link reset
 in these cases comes at least two blocks after the last active line. A part with a link reset has 15

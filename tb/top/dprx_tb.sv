@@ -1448,16 +1448,21 @@ module dprx_tb;
       fail($sformatf("mark %0d has no action in lag", id));
       return;
     end
+    // pix_ready low for about two and a half lines first, so that line starts wait in the FIFO at the
+    // reset whatever the phase of the clocks
+    open_window(1500, 0);
+    ready_mode = READY_LOW;
+    repeat (1300) @(posedge core_clk);
     @(posedge apb_clk);
     #1 core_rst_n = 1'b0;
-    open_window(1500, 0);
     require_frame_start = 1'b1;
     #100;
     @(posedge apb_clk);
     #1 core_rst_n = 1'b1;
+    ready_mode = READY_HIGH;
     repeat (3) @(posedge apb_clk);
     write_register(REG_CTRL, case_ctrl);
-    $display("lag: core reset in the first frame at core cycle %0d", core_cycle);
+    $display("lag: pix_ready low for 1,300 cycles, then a core reset in the first frame at core cycle %0d", core_cycle);
   endtask
 
   task automatic test_lag();
@@ -1505,8 +1510,9 @@ module dprx_tb;
       end
     end
     ratio = real'(line_mvid[start]) / real'(line_nvid[start]);
-    // latency limit over the frame's first line, and the level that shows the limit was reached
-    bound = latency[start] + (fill + 64.0 + 4.0 / ratio + jitter) / rate + 4.0;
+    // latency limit over the frame's first line, and the level that shows the limit was reached; the
+    // first line may have been stored up to a transfer unit (64 symbol times) early in its own line
+    bound = latency[start] + (fill + 128.0 + 4.0 / ratio + jitter) / rate + 4.0;
     reached = latency[start] + (fill + 32.0) / rate;
     latency_max = latency[start];
     for (int line = start; line < line_count; line++) begin
@@ -1521,7 +1527,7 @@ module dprx_tb;
     if (latency_max < reached)
       fail($sformatf("the lag never reached the pacer's limit: at most %0d cycles after the BE, %0.1f needed",
                      latency_max, reached));
-    // over the last 40 lines the latency stays in a band of two corrections
+    // over the last 40 lines the latency stays in a band of a transfer unit and two corrections
     tail_min = latency[line_count - 40];
     tail_max = tail_min;
     for (int line = line_count - 40; line < line_count; line++) begin
@@ -1530,7 +1536,7 @@ module dprx_tb;
       if (latency[line] > tail_max)
         tail_max = latency[line];
     end
-    band = (8.0 / ratio + jitter) / rate + 4.0;
+    band = (64.0 + 8.0 / ratio + jitter) / rate + 4.0;
     if (tail_max - tail_min > band)
       fail($sformatf("the last 40 lines start %0d to %0d cycles after their BE, more than %0.1f apart",
                      tail_min, tail_max, band));
