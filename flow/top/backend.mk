@@ -82,19 +82,20 @@ $(BUILD)/top/final.gds: $(TOP_FINAL_RESULTS)/6_final.gds
 # The top's ECO reads the ECO'd partition's hand-off views, and its GDS merges the ECO'd
 # partition. Its start is the repaired top built on the routed partition (LANE_VIEW_SOURCE =
 # routed).
-# Its route takes the route stage's thread count and up to 64 passes.
+# Its route takes the route stage's thread count and up to 64 passes. flow/top/eco_kit_update.tcl runs
+# eco.tcl and upsizes the drivers of pins that its design repair leaves over the slew limit.
 TOP_ECO_RESULTS := $(BUILD)/top/results/asap7/dprx/$(ECO_VARIANT)
 
 eco-top: $(BUILD)/top/$(ECO_VARIANT).odb $(BUILD)/top/$(ECO_VARIANT).gds
 
 $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_FINAL_RESULTS)/6_final.odb $(ECO_PLATFORM).done $(LANE_ECO_HANDOFF_VIEWS) \
-    $(call stamp,flow/common/eco.tcl flow/top/eco_margins.mk $(TOP_STAGE_TCL) $(TOP_SDC))
+    $(call stamp,flow/common/eco.tcl flow/top/eco_kit_update.tcl flow/top/eco_margins.mk $(TOP_STAGE_TCL) $(TOP_SDC))
 	$(ECO_ENV) DPRX_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	  $(call eco_spef_env,$(BUILD)/signoff/dprx/parasitics) DPRX_LEVEL=top DPRX_ECO_REPAIR_DESIGN=1 \
 	  DPRX_ECO_START=$(abspath $(TOP_FINAL_RESULTS))/6_final.odb \
 	  DPRX_ECO_ROUTE_THREADS=$(TOP_ROUTE_THREADS) \
 	  $(TOP_BACKEND_RUN) LANE_VIEWS=$(abspath $(LANE_ECO_HANDOFF)) $(ECO_FLOW_ARGS) \
-	  RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	  RUN_SCRIPT=flow/top/eco_kit_update.tcl RUN_LOG_NAME_STEM=6_eco
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.odb
 	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) LANE_VIEWS=$(abspath $(LANE_ECO_HANDOFF)) $(ECO_FLOW_ARGS) do-gds
