@@ -309,10 +309,13 @@ line's lag and one correction above it. The latency must also come within 32 sym
 limit, so that the correction is seen to act, and over the last 40 lines it must stay within (64 + 8 /
 m + J) / r + 4 cycles, a transfer unit and two corrections. With the correction the latency stops at
 1,063 cycles against a bound of 1,105. The pacer of run 020, which has no correction, fails the case at
-line 91 (1,114 cycles against 1,109 when the case runs alone). The core reset kills the sign-off mutant
-that drops the reset of the latency check's flops: the pending count then keeps the line starts that
-the reset removed, no later line start is timed, and the case fails (line 55 starts 681 cycles after
-line 54 in the review run, outside the pacing bounds).
+line 91 (1,114 cycles against 1,109 when the case runs alone). The core reset catches a pacer that drops the reset of the latency check's pending count: the count
+then keeps the line starts that the reset removed, no later line start is timed, and the case fails
+(with the whole check's reset dropped by hand, line 55 starts 681 cycles after line 54 in the review
+run, outside the pacing bounds). The sign-off mutant in that block (rtl/top/dprx_pacer.v, the reset
+of ``start_left`` alone) survives it: ``start_left`` registers a departure, which cannot happen while
+the core reset holds the output stage, so the flop is 0 from the second cycle of any reset, as its
+reset would make it, and the mutant changes no port by this reasoning.
 
 A lock loss drops the blocks that the lanes' FEC path still holds, about two of them, so every link reset
 in these cases comes at least two blocks after the last active line. A part with a link reset has 15

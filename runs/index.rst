@@ -40,4 +40,10 @@ Run    Level      Stage reached         WNS (ps)  TNS (ps)  Hold      Overflow  
 020    dprx_lane  ECO release sign-off  +84.8     0         +14.1     n/a         0        2,866.9     :doc:`020_clean_signoff`
 020    dprx       release sign-off      +46.1     0         +9.6      0           0        2,008.2     :doc:`020_clean_signoff`
 020    dprx       ECO release sign-off  +24.1     0         +9.2      n/a         0        2,009.5     :doc:`020_clean_signoff`
+021    dprx_lane  release sign-off      +12.8     0         +13.9     0           0        2,866.9     :doc:`021_pacer_lag`
+021    dprx_lane  ECO release sign-off  +84.8     0         +14.1     n/a         0        2,866.9     :doc:`021_pacer_lag`
+021    dprx       sign-off (pacer)      +17.9     0         +8.8      0           0        2,044.7     :doc:`021_pacer_lag`
+021    dprx       release sign-off      +17.9     0         +8.8      0           0        2,044.7     :doc:`021_pacer_lag`
+021    dprx       ECO sign-off (slew)   +8.2      0         +13.6     n/a         0        2,045.5     :doc:`021_pacer_lag`
+021    dprx       ECO sign-off (sized)  +8.1      0         +13.7     n/a         0        2,045.5     :doc:`021_pacer_lag`
 =====  =========  ====================  ========  ========  ========  ==========  =======  ==========  ======================

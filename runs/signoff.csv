@@ -2,35 +2,35 @@ name,figure,value
 dprx,bench_lane_symbols_per_cycle,1
 dprx,bench_traffic_end_ns,7043
 dprx,bench_traffic_start_ns,3861
-dprx,cell_area_um2,2008.16
+dprx,cell_area_um2,2044.74
 dprx,core_area_um2,32248.6
 dprx,die_area_um2,32765.6
-dprx,excepted_endpoints,2488
+dprx,excepted_endpoints,2516
 dprx,exceptions,14
-dprx,hold_slack_ns,0.009552
+dprx,hold_slack_ns,0.008788
 dprx,max_delays_ns,13.4125
 dprx,period_ns,0.9434
-dprx,power_mw,104.743
-dprx,setup_slack_ns,0.046072
-dprx,synth_cells,11174
-dprx,timed_endpoints,10590
-dprx,wire_length_um,145646
+dprx,power_mw,104.999
+dprx,setup_slack_ns,0.017902
+dprx,synth_cells,11424
+dprx,timed_endpoints,10692
+dprx,wire_length_um,149873
 dprx_eco,bench_lane_symbols_per_cycle,1
 dprx_eco,bench_traffic_end_ns,7043
 dprx_eco,bench_traffic_start_ns,3861
-dprx_eco,cell_area_um2,2009.52
+dprx_eco,cell_area_um2,2045.53
 dprx_eco,core_area_um2,32248.6
 dprx_eco,die_area_um2,32765.6
-dprx_eco,excepted_endpoints,2488
+dprx_eco,excepted_endpoints,2516
 dprx_eco,exceptions,14
-dprx_eco,hold_slack_ns,0.009223
+dprx_eco,hold_slack_ns,0.013652
 dprx_eco,max_delays_ns,13.4125
 dprx_eco,period_ns,0.9434
-dprx_eco,power_mw,104.871
-dprx_eco,setup_slack_ns,0.024081
-dprx_eco,synth_cells,11174
-dprx_eco,timed_endpoints,10590
-dprx_eco,wire_length_um,145237
+dprx_eco,power_mw,105.129
+dprx_eco,setup_slack_ns,0.008144
+dprx_eco,synth_cells,11424
+dprx_eco,timed_endpoints,10692
+dprx_eco,wire_length_um,149663
 dprx_lane,bench_fec_latency_cycles,15
 dprx_lane,bench_lane_symbols_per_cycle,1
 dprx_lane,cell_area_um2,2866.87
