@@ -377,31 +377,69 @@ $(addprefix ci-,$(CI_STEPS)): ci-%:
 	[ $$result = pass ]
 
 # sign-off of every level
-# The partition is built, handed off and signed off first, then its ECO under the kit update, then
-# the top on the routed partition's views and its ECO, then the project's own checks. A failing
-# step does not stop the later ones, and the target fails at the end if any did.
+# The partition is built and handed off first (with the updated copy of the kit, which both ECOs
+# read). Then its sign-off run, its ECO under the kit update and the top's build on the routed
+# partition's views run side by side; the top's sign-off run and its ECO follow the top's build, the
+# ECO also the partition's; the project's own checks come last. At most SIGNOFF_JOBS steps run at a
+# time. Each build step is a make of its own that builds one target at a time (-j1), and no two
+# steps that can run together build the same file. No build step reads a sign-off run's output, so
+# the order does not change a result. A failing step does not stop the others, and the target fails
+# at the end if any did. Each step writes its log to build/signoff_steps/logs.
 SIGNOFF_THREADS ?= 4
+SIGNOFF_JOBS ?= 3
+SIGNOFF_DIR := $(BUILD)/signoff_steps
 # The builds take the thread count of the recorded runs, since placement and the router's
 # results can change with it.
-SIGNOFF_BUILD = $(MAKE) THREADS=8
-.PHONY: signoff
+SIGNOFF_BUILD = $(MAKE) -j1 --no-print-directory THREADS=8
+SIGNOFF_STEPS := lane-build signoff-lane lane-eco-build lane-eco-check signoff-lane-eco top-build \
+  signoff-top top-eco-build top-eco-check signoff-top-eco own-checks
+
+so_lane-build = $(SIGNOFF_BUILD) final-lane handoff-lane platform-update
+so_signoff-lane = signoff run signoff/dprx_lane.toml -j $(SIGNOFF_THREADS)
+so_lane-eco-build = $(SIGNOFF_BUILD) KIT_UPDATE=1 eco-lane handoff-eco-lane
+so_lane-eco-check = $(SIGNOFF_BUILD) KIT_UPDATE=1 check-eco-lane
+so_signoff-lane-eco = signoff run signoff/dprx_lane_eco.toml -j $(SIGNOFF_THREADS)
+so_top-build = $(SIGNOFF_BUILD) LANE_VIEW_SOURCE=routed final-top handoff-top
+so_signoff-top = signoff run signoff/dprx.toml -j $(SIGNOFF_THREADS)
+so_top-eco-build = $(SIGNOFF_BUILD) LANE_VIEW_SOURCE=routed KIT_UPDATE=1 eco-top
+so_top-eco-check = $(SIGNOFF_BUILD) LANE_VIEW_SOURCE=routed KIT_UPDATE=1 check-eco-top
+so_signoff-top-eco = signoff run signoff/dprx_eco.toml -j $(SIGNOFF_THREADS)
+so_own-checks = $(SIGNOFF_BUILD) LANE_VIEW_SOURCE=routed check-floorplan check-scan check-reset check-vt \
+  check-flat-timing check-flat-timing-eco
+
+signoff-step-signoff-lane signoff-step-lane-eco-build signoff-step-top-build: signoff-step-lane-build
+signoff-step-lane-eco-check signoff-step-signoff-lane-eco: signoff-step-lane-eco-build
+signoff-step-signoff-top: signoff-step-top-build
+signoff-step-top-eco-build: signoff-step-top-build signoff-step-lane-eco-build
+signoff-step-top-eco-check signoff-step-signoff-top-eco: signoff-step-top-eco-build
+signoff-step-own-checks: $(addprefix signoff-step-,$(filter-out own-checks,$(SIGNOFF_STEPS)))
+
+.PHONY: signoff signoff-steps $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 
 signoff:
+	@rm -rf $(SIGNOFF_DIR); mkdir -p $(SIGNOFF_DIR)/logs
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-steps
 	@failed=""; \
-	$(SIGNOFF_BUILD) final-lane handoff-lane || failed="$$failed lane-build"; \
-	signoff run signoff/dprx_lane.toml -j $(SIGNOFF_THREADS) || failed="$$failed signoff-lane"; \
-	$(SIGNOFF_BUILD) KIT_UPDATE=1 eco-lane handoff-eco-lane || failed="$$failed lane-eco-build"; \
-	$(SIGNOFF_BUILD) KIT_UPDATE=1 check-eco-lane || failed="$$failed lane-eco-check"; \
-	signoff run signoff/dprx_lane_eco.toml -j $(SIGNOFF_THREADS) || failed="$$failed signoff-lane-eco"; \
-	$(SIGNOFF_BUILD) LANE_VIEW_SOURCE=routed final-top handoff-top || failed="$$failed top-build"; \
-	signoff run signoff/dprx.toml -j $(SIGNOFF_THREADS) || failed="$$failed signoff-top"; \
-	$(SIGNOFF_BUILD) LANE_VIEW_SOURCE=routed KIT_UPDATE=1 eco-top || failed="$$failed top-eco-build"; \
-	$(SIGNOFF_BUILD) LANE_VIEW_SOURCE=routed KIT_UPDATE=1 check-eco-top || failed="$$failed top-eco-check"; \
-	signoff run signoff/dprx_eco.toml -j $(SIGNOFF_THREADS) || failed="$$failed signoff-top-eco"; \
-	$(SIGNOFF_BUILD) LANE_VIEW_SOURCE=routed check-floorplan check-scan check-reset check-vt check-flat-timing \
-	  check-flat-timing-eco \
-	  || failed="$$failed own-checks"; \
+	for step in $(SIGNOFF_STEPS); do \
+	  result="not run"; seconds="-"; \
+	  if [ -f $(SIGNOFF_DIR)/$$step.result ]; then read result seconds < $(SIGNOFF_DIR)/$$step.result; fi; \
+	  printf '  %-18s %-8s %6s s  %s\n' $$step "$$result" "$$seconds" "$$(tail -n 1 $(SIGNOFF_DIR)/logs/$$step.log 2>/dev/null)"; \
+	  [ "$$result" = pass ] || failed="$$failed $$step"; \
+	done; \
+	for step in $$failed; do \
+	  echo "--- $$step, last lines of $(SIGNOFF_DIR)/logs/$$step.log"; tail -n 20 $(SIGNOFF_DIR)/logs/$$step.log 2>/dev/null; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
+
+signoff-steps: $(addprefix signoff-step-,$(SIGNOFF_STEPS))
+
+# A step's make target passes whatever the step's result, so that the steps after it still run.
+$(addprefix signoff-step-,$(SIGNOFF_STEPS)): signoff-step-%:
+	@start=$$(date +%s); echo "signoff step $*: started at $$(date +%H:%M:%S)"; \
+	if ( $(so_$*) ) > $(SIGNOFF_DIR)/logs/$*.log 2>&1; then result=pass; else result=fail; fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$$result $$seconds" > $(SIGNOFF_DIR)/$*.result; \
+	echo "signoff step $*: $$result in $$seconds s"
 
 # layout pictures of the final databases, M7 to M9 hidden (runs/img holds copies of them)
 # A picture reads a database that the build made and builds nothing: the database is not a

@@ -25,8 +25,9 @@ Target              Script                               Result
 ==================  ===================================  ============================================
 
 The stages run on a fixed thread count (``TOP_BACKEND_THREADS``, 4), the detailed route on 14
-(``TOP_ROUTE_THREADS``). ``make signoff`` builds the partition, its hand-off views and its sign-off
-run first, then the top on those views, each placement at 8 threads as in the recorded runs.
+(``TOP_ROUTE_THREADS``). ``make signoff`` builds the partition and its hand-off views first, then
+the top on those views beside the partition's sign-off run and its ECO, each placement at 8 threads
+as in the recorded runs; the top's sign-off run and its ECO follow the top's build.
 
 Clock tree
 ----------
