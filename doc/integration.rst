@@ -4,9 +4,9 @@ Integration notes
 The block is placed in the SoC as one hard macro, the top ``dprx``. It contains four copies of the
 hardened partition ``dprx_lane`` in a row along its south edge, where the PHY abuts, and the pixel
 port on its north edge faces the scaler. The SoC carries two such blocks. Figures below are read from
-the partition's hand-off views (run 009), from the top's floorplan database (run 010) and from the
-locked limits, and each names its source. The top's views come from its routed and repaired top:
-run 019's repair stage, which keeps more setup margin, on run 018's route.
+the hand-off views of run 022, ``make signoff`` from a clean checkout of commit 0ecec5f, and from the
+locked limits, and each names its source. The top's views come from its routed and repaired top, the
+repair stage's database on the top's route.
 
 Views
 -----
@@ -51,8 +51,8 @@ the hand-off folder.
 Outline and pins
 ----------------
 
-The top is 312.768 um wide and 104.760 um high, and the partition 66.096 um by 89.370 um (the
-partition's LEF of run 009 and the top's floorplan of run 010). The top is placed in R0. A FinFET
+The top is 312.768 um wide and 104.760 um high, and the partition 66.096 um by 89.370 um
+(dprx.lef and dprx_lane.lef of run 022). The top is placed in R0. A FinFET
 block cannot take a quarter turn against the fins of the rest of the die, and a copy mirrored about
 the y axis has not been checked for pins on the SoC's tracks.
 
@@ -60,7 +60,7 @@ The SoC routes no signal across the block. M2 to M7 carry the block's own signal
 the partitions), and M8 and M9 its power grid up to the bumps.
 
 =====  =====  ==============================================================================
-Edge   Layer  Ports (top, floorplan of run 010)
+Edge   Layer  Ports (top, dprx.lef of run 022)
 =====  =====  ==============================================================================
 south  M5     link_clk\ *i*, link_data\ *i* and link_rst_n\ *i* under partition *i*. link_clk0
               to link_clk3 at x = 33.948, 111.708, 189.468 and 267.228 um, each lane's 20
@@ -73,13 +73,13 @@ west   M4     APB and irq from y = 104.076 um (apb_clk) down to 92.124 um (irq),
 =====  =====  ==============================================================================
 
 The partition has its signal pins on M5, link_clk, link_data and link_rst_n on its south edge and the
-core side on its north edge, and its M6 straps as the VDD and VSS pins (dprx_lane.lef, run 009).
+core side on its north edge, and its M6 straps as the VDD and VSS pins (dprx_lane.lef, run 022).
 
 Power
 -----
 
 The top's supply pins are its M9 straps, 39 for VDD and 39 for VSS, 2.0 um wide, alternating at a
-4 um pitch over the whole height (floorplan of run 016). They are fed from bumps with 16 um pads on a
+4 um pitch over the whole height (dprx.lef of run 022). They are fed from bumps with 16 um pads on a
 24 um pitch, centred on the die in four rows at one eighth, three eighths, five eighths and seven
 eighths of the height, the rails alternating along each row and between the rows. The top's sign-off
 takes its supply along the M9 straps under those pads, at the points listed under ``[power]`` in
@@ -88,10 +88,10 @@ takes its supply along the M9 straps under those pads, at the points listed unde
 The specification allows 2% of static drop per rail inside the block, counted from those points, so
 the drop in the bumps and the package is not part of it. The drops of the two levels add, and the
 limits share the 2% out as 0.6% inside a partition (``signoff/dprx_lane.limits.toml``) and 1.4% in
-the top's own grid (``signoff/dprx.limits.toml``). Each SRAM macro is counted at 1.5 mW. The partition drops 0.38%
-(run 009, an estimate, because it rests on that macro power). At the top's sign-off (run 019) the
-top's grid dropped 1.15% on VDD and 1.12% on VSS, within its share, with each partition counted at the
-18.06 mW of its own run and 104.74 mW for the block.
+the top's own grid (``signoff/dprx.limits.toml``). Each SRAM macro is counted at 1.5 mW. At sign-off
+in run 022 the partition drops 0.38% (2.67 mV) at 18.06 mW, and the top's grid 1.15% on VDD and 1.12%
+on VSS, worst at the east bank's and the third bank's macros, with each partition counted at its own
+18.06 mW and 105.0 mW for the block. These are estimates, because they rest on that macro power.
 
 Clocks
 ------
@@ -111,14 +111,18 @@ count from that pin. The specification limits core_clk insertion to 595 ps to ev
 levels, with at most 100 ps of skew across the hierarchy.
 
 The partition's share counts from its own core_clk pin. In dprx_lane_WC.lib its clock tree arcs run
-from 167.0 to 208.2 ps, and dprx_lane_insertion.txt gives the mean late arrival at its registers,
-203.3 ps (run 009). Its link_clk tree runs from 134.8 to 165.5 ps. The top's core_clk latency, from
-its pin to the partitions' pins and to its own registers, is carried by the max_clock_tree_path and
-min_clock_tree_path arcs of core_clk in dprx_WC.lib and dprx_BC.lib. The insertion and skew over both
-levels are reported by ``make check-flat-timing``. On the top of run 019 every core_clk flop of both
-levels is reached 362.3 to 415.0 ps after the pin at SS (52.6 ps of skew) and 206.9 to 241.6 ps at FF
-(34.7 ps). On run 018's top, before the repair stage's larger margin, the range was 370.9 to 414.4 ps
-at SS (43.5 ps) and sign-off's clock latency figure 368.0 ps.
+from 167.0 to 208.2 ps (rising; 107.1 to 131.8 ps in dprx_lane_BC.lib), and
+dprx_lane_insertion.txt gives the mean late arrival at its registers, 203.3 ps. Its link_clk tree
+runs from 134.8 to 165.5 ps (85.4 to 105.7 ps at BC). The top's core_clk latency, from its pin to
+the partitions' pins and to its own registers, is carried by the min_clock_tree_path and
+max_clock_tree_path arcs of core_clk: 298.6 and 405.0 ps rising in dprx_WC.lib, 201.9 and 281.7 ps
+in dprx_BC.lib (all of run 022's views). The insertion and skew over both levels, read on the two
+levels' netlists and SPEF, are reported by ``make check-flat-timing``: on run 022's build every
+core_clk flop of both levels is reached 367.1 to 435.5 ps after the pin at SS (68.4 ps of skew) and 211.4 to 256.8 ps at FF
+(45.4 ps). Under the kit update, after both ECOs, the ranges are 376.6 to 442.7 ps at SS (66.1 ps)
+and 217.6 to 258.5 ps at FF (40.9 ps). The timing models' arcs read lower than the flat figures
+(298.6 ps against 367.1 ps for the earliest flop at SS); the SoC should balance against the flat
+figures, which come from both levels' netlists and extracted wires.
 
 Port budgets
 ------------
@@ -201,8 +205,8 @@ on each hand-off SDC as soon as it is written. It fails when any of the followin
 
 The last point covers the port delays, the uncertainty, the derates, the case analysis and every
 exception, since each of them moves some slack. The partition's two files pass with 208 commands
-each and the same 5,166 figures as the flow SDC (run 009's database). The top's two files pass
-with 888 commands, 6 clocks and 5,794 figures each equal to the flow SDC's (run 018's database).
+each and the same 5,166 figures as the flow SDC, and the top's two files with 888 commands, 6
+clocks and 5,846 figures each equal to the flow SDC's (both on run 022's databases).
 
 Given by hand the partition's flow SDC under a "generated by" first line, and a resolved file whose
 fifo_release budget was changed from 613.21 to 600 ps, the check fails::

@@ -46,4 +46,12 @@ Run    Level      Stage reached         WNS (ps)  TNS (ps)  Hold      Overflow  
 021    dprx       release sign-off      +17.9     0         +8.8      0           0        2,044.7     :doc:`021_pacer_lag`
 021    dprx       ECO sign-off (slew)   +8.2      0         +13.6     n/a         0        2,045.5     :doc:`021_pacer_lag`
 021    dprx       ECO sign-off (sized)  +8.1      0         +13.7     n/a         0        2,045.5     :doc:`021_pacer_lag`
+022    dprx_lane  sign-off (make)       +12.8     0         +13.9     0           0        2,866.9     :doc:`022_clean_signoff`
+022    dprx_lane  ECO sign-off (make)   +84.8     0         +14.1     n/a         0        2,866.9     :doc:`022_clean_signoff`
+022    dprx       sign-off (make)       +17.9     0         +8.8      0           0        2,044.7     :doc:`022_clean_signoff`
+022    dprx       ECO sign-off (make)   +8.1      0         +13.7     n/a         0        2,045.5     :doc:`022_clean_signoff`
+022    dprx_lane  release sign-off      +12.8     0         +13.9     0           0        2,866.9     :doc:`022_clean_signoff`
+022    dprx_lane  ECO release sign-off  +84.8     0         +14.1     n/a         0        2,866.9     :doc:`022_clean_signoff`
+022    dprx       release sign-off      +17.9     0         +8.8      0           0        2,044.7     :doc:`022_clean_signoff`
+022    dprx       ECO release sign-off  +8.1      0         +13.7     n/a         0        2,045.5     :doc:`022_clean_signoff`
 =====  =========  ====================  ========  ========  ========  ==========  =======  ==========  ======================

@@ -7,138 +7,98 @@ The top (`dprx`) deskews the lanes, rebuilds the pixels, holds them in a pixel F
 and sends them to the scaler at the stream rate that the M/N values set. APB registers carry the
 configuration, error counters and the MSA.
 
-![the repaired top of run 021's build, M7 to M9 hidden: four partitions along the south edge, the band above them with the bank columns in the channels and at the east end, and the top's M6 wires running east-west over the band and the partitions' north edges](runs/img/021_top_final.png)
+![the repaired top of run 022's build, M7 to M9 hidden: four partitions along the south edge, the band above them with the bank columns in the channels and at the east end, and the top's M6 wires running east-west over the band and the partitions' north edges](runs/img/022_top_final.png)
 
-**Status: the top is rebuilt on a pacer that keeps to the received lines (run 021, RTL of commit
-4741673) and signs off on the installed kit and, by ECO, under the kit update: SIGNOFF PASS at dprx
-with 29 checks passed (setup +17.9 ps at SS, hold +8.8 ps at FF) and SIGNOFF PASS at dprx_eco with
-30 passed under the kit update (setup +8.1 ps at SS, hold +13.7 ps at FF). The partition,
-whose inputs did not change, signs off as in run 020. `signoff run --release` gives SIGNOFF PASS at
-dprx_lane (29 passed), dprx_lane_eco (30) and dprx (30, the record check among them) on run 021's
- build, and dprx_eco (31, the record check among them). Flat timing over both levels passes at SS and FF on both sets of netlists, and the
-project's own checks pass. These verdicts come from the steps of `make signoff` run one by one on that
-build, not from one `make signoff` from an empty folder. Tag v1.0 marks the commit that records these
-verdicts; it marked run 020's commit c165fef, the design before this pacer, until run 021. Figures below come from run 021 where the row says so,
-and from the runs named otherwise.**
+**Status: release 1.0, signed off at every level on the installed kit and, by ECO, under the kit
+update.** `make signoff` from a clean checkout of commit 0ecec5f into an empty build folder (run 022)
+rebuilt both levels and both ECOs to GDS and gave SIGNOFF PASS at dprx_lane (29 checks passed),
+dprx_lane_eco (30), dprx (30) and dprx_eco (31), with the ECO change counts, the floorplan, scan,
+reset and VT checks and flat timing on both sets of netlists passing. `signoff run --release` on the
+same build gave SIGNOFF PASS at all four configurations. Every figure below comes from run 022 on
+commit 0ecec5f unless its row names a bench case; each equals the figure of run 021, the build by
+steps that it repeats. Timing figures rest on the pixel FIFO macro's typical-only view, and power and
+IR figures are estimates. Tag v1.0 marks the commit that records run 022.
 
-| Target | Specification | Measured | Run, commit | State |
-|---|---|---|---|---|
-| Outline | 3:1, die 32,800 um2 or less, partition 5,950 um2 or less | die 312.768 x 104.760 um (W/H 2.986, 32,766 um2, read by the top's sign-off run), partition 66.096 x 89.370 um (5,907 um2, read by sign-off) | 009, 018 | met at both levels |
-| Starting utilization | 54% partition, 52% top | 53.9% partition, 52.9% top over the band, strip and bank columns (floorplan check) | 009, 021; 4741673 | met |
-| core_clk at SS, 0.63 V, 100 C | 943.4 ps | partition +12.8 ps; top +17.9 ps (sign-off) | 009, 021; 4741673 | met at both levels |
-| Hold at FF, 0.77 V, 0 C | 0 ps or more | partition +13.9 ps; top +8.8 ps (sign-off) | 009, 021; 4741673 | met at both levels |
-| core_clk insertion, skew, every flop of both levels | 595 ps, 100 ps | 367.1 to 435.5 ps, skew 68.4 ps at SS; 211.4 to 256.8 ps, 45.4 ps at FF (flat timing) | 021; 4741673 | met |
-| Decode latency | 24 cycles or fewer | 15 cycles at FEC_DECODERS = 2 and 1 | lane bench `latency` | met |
-| Throughput | 1 symbol per lane per core cycle | 1.0 at both levels | benches `saturate` | met |
-| Pixel output rate | one entry a cycle with pix_ready high | 800 entries in 800 cycles | top review case `full_rate` | met |
-| Line timing with Mvid rounded down | lines kept to the received lines | lag stops at the pacer's limit: 1,063 cycles after the BE against a bound of 1,105 (run 020's pacer: line 91 at 1,114, past it) | top review case `lag`, run 021 | met |
-| Cells (planned, ceiling) | 22,000 / 14,000 (44,000 / 28,000) | 17,412 / 11,424 synthesized; 19,475 placed in the routed partition, 13,980 in the routed top (ECO change count) | 009, 021 | within the ceiling |
-| SLVT share per level | 32% or less | 0% partition (routed) | 009 | met at the partition |
-| Static IR drop per rail | 0.6% partition, 1.4% top | 0.38% partition; top VDD 1.15%, VSS 1.12% (sign-off) | 009, 021; 4741673 | estimate; met at both levels |
-| Coverage, lines and branches | 90% | partition 100% / 99.6%; top 99.1% / 98.7% by the design's own bench (sign-off) | 009, 021 | met |
-| DRC, LVS | no class beyond a stock block's | partition clean (DRC on 36 of 63 windows, as the command samples); top clean, LVS clean (sign-off) | 009, 021; 4741673 | met at both levels |
-| Slew | 320 ps at every corner | partition met; top met (306 ps worst at SS); top under the kit update met after its ECO upsizes the scan_in[29] buffer (324 ps at one pin without it) | 009, 021; 2e35dcd | met at both levels |
-| Kit update (wire capacitance +10% M1 to M3, +6% M4 to M7) | setup margin kept | partition -0.8 ps before its ECO, +84.8 ps after it; top +14.6 ps before its ECO (the ECO's start), +8.1 ps after it (sign-off) | 009, 011, 021; 2e35dcd | met at both levels |
-| ECO: banned cells, changed share | none left, 10% or less per level | partition: 9 AOI221x1 before, 0 after, 20 of 19,475 cells changed (0.10%), SIGNOFF PASS on the updated platform; top: 6 AOI221x1 before, 0 after, 24 of 13,980 cells changed (0.17%, make check-eco-top), SIGNOFF PASS (30 passed) | 011, 016, 021; 2e35dcd | met at both levels |
+| Target | Specification | Measured (run 022, commit 0ecec5f) | State |
+|---|---|---|---|
+| Outline | 3:1; die 32,800 um2 or less, partition 5,950 um2 or less | die 312.768 x 104.760 um (W/H 2.986, 32,766 um2), partition 66.096 x 89.370 um (5,907 um2), read by sign-off | met at both levels |
+| Starting utilization | 54% partition, 52% top | 54.0% partition; 52.9% top over the band, strip and bank columns (floorplan check) | met |
+| core_clk setup at SS, 0.63 V, 100 C | 943.4 ps period | partition +12.8 ps, top +17.9 ps (sign-off) | met at both levels |
+| Hold at FF, 0.77 V, 0 C | 0 ps or more | partition +13.9 ps, top +8.8 ps (sign-off) | met at both levels |
+| core_clk insertion and skew over every flop of both levels | 595 ps, 100 ps | 367.1 to 435.5 ps, skew 68.4 ps at SS; 211.4 to 256.8 ps, skew 45.4 ps at FF (flat timing); under the kit update after both ECOs 376.6 to 442.7 ps, 66.1 ps at SS | met |
+| Decode latency | 24 cycles or fewer | 15 cycles at FEC_DECODERS = 2 and 1 (lane bench `latency`) | met |
+| Throughput | 1 symbol per lane per core cycle | 1.0 at both levels (benches `saturate`) | met |
+| Pixel output rate | one entry a cycle with pix_ready high | 800 entries in 800 cycles (top review case `full_rate`) | met |
+| Line timing with Mvid rounded down | lines kept to the received lines | lag held at the pacer's limit: at most 1,063 cycles after the BE against a bound of 1,105 (top review case `lag`) | met |
+| Cells (planned, ceiling) | 22,000 / 14,000 (44,000 / 28,000) | 17,412 / 11,424 synthesized; 19,475 placed in the partition, 13,980 in the top | within the ceiling |
+| SLVT share per level | 32% or less | partition 0.0% of 19,475 cells, top 23.6% of 13,980 (VT check) | met |
+| Static IR drop per rail | 0.6% partition, 1.4% top | partition 0.38%; top VDD 1.15%, VSS 1.12% (sign-off) | met, estimate |
+| Coverage, lines and branches | 90% | partition 100% / 99.6%, top 99.1% / 98.7% by the design's own bench | met |
+| DRC, LVS | no class beyond a stock block's | clean at both levels (sign-off) | met |
+| Slew | 320 ps at every corner | partition within; top 306 ps worst at SS; top under the kit update within after its ECO | met at both levels |
+| Kit update (wire capacitance +10% M1 to M3, +6% M4 to M7) | setup kept | at the ECO's start under the updated kit: partition +7.0 ps, top +14.6 ps; after the ECOs, sign-off: partition +84.8 ps, top +8.1 ps (hold +13.7 ps at FF) | met at both levels |
+| ECO: banned cells, changed share | none left, 10% or less per level | partition 9 AOI221x1 replaced, 20 of 19,475 cells changed (0.10%); top 6 AOI221x1 replaced, 24 of 13,980 (0.17%) (make check-eco-lane, check-eco-top) | met at both levels |
 
-Figures come from the runs in [runs/](runs/index.rst). Run 009 is the partition, built and signed off
-from commit ecca15b's scripts on the RTL of 70206ce (no partition RTL or flow script that its build
-reads has changed since; the ECO script's changes for the top leave the partition's ECO as it was),
-run 011 the partition's ECO under the kit update, run 016 the partition and its ECO rebuilt by make on
-a new machine with the same figures, run 018 the top's route, built by make from commit 7b558dc's
-scripts on the routed partition's views, and run 019 the top's repair stage with 40 ps of setup margin
-on that route and every stage after it, built by make from commit 4ea212c's scripts: hand-off,
-sign-off, flat timing, the what-if and the ECO under the kit update. Every timing figure rests on the
-pixel FIFO macro's typical-only view, and every power and IR figure is an estimate. Run 020 is the
-whole `make signoff` from a clean checkout of commit ce63006, whose build scripts are 4ea212c's, with
-the release runs on its build; the picture is its repaired top (`make picture-top`). Run 021 rebuilt the top
-on the pacer's line start latency check from commit 4741673's RTL and the scripts of that commit, on
-run 020's partition, with the sign-off runs and the release runs of its build (runs/021_pacer_lag.rst);
-its picture is the top of that build.
+Figures come from the runs in [runs/](runs/index.rst); runs/022_clean_signoff.rst holds run 022's
+lines, and earlier records give the causes and fixes that led to this build.
 
 ## What is closed and what is open
 
 Closed:
 
-- The pacer keeps to the received lines (run 021): every line start that the pixel FIFO stores while
-  it holds no other is timed in released symbol times, and a line that leaves twice the fill length
-  plus 64 symbol times or more after it was stored shortens the blanking after it by two pixel times.
-  The review case `lag` (Mvid 0.75% low, a core reset after a pix_ready stall, then 120 checked lines)
-  fails on run 020's pacer and passes on this one; the 4K24 rounding lag (0.43 pixel times a line)
-  is within the correction's two pixel times a line (calculated). The top signs off on it (SIGNOFF
-  PASS, 29 passed; release SIGNOFF PASS, 30 passed), and flat timing and the own checks pass.
-- The top's ECO under the kit update on run 021's top (flow/top/eco_kit_update.tcl around the ECO
-  script): six AOI221x1 replaced, 24 cells changed (0.17%); after the ECO script's design repair,
-  which works on wire-load models, the driver of every pin still over the slew limit by the start's
-  SPEF gets the next drive strength, which took the scan_in[29] buffer's 216 um wire from 324 ps at
-  sign-off to 215 ps. `signoff run signoff/dprx_eco.toml` gives SIGNOFF
-  PASS with 30 checks passed (setup +8.1 ps at SS, hold +13.7 ps at FF), and flat timing on the ECO'd
-  netlists passes (setup +21.5 ps, skew 66.1 ps at SS; hold +12.3 ps, skew 40.9 ps at FF).
-- The 3:1 outline at the specified utilization, derived by the outline script from the netlists: pixel
-  FIFO banks upright and flipped north-south in the three channels and an east column, pins facing the
-  pixel port, bank registers on both sides and a three-entry output buffer, pixel pins over the middle of
-  the banks, clock pins just west of the east column, each bank with its own M6 and M7 straps. The
-  floorplan check passes at both levels.
-- The partition's whole sign-off run on the new outline (run 009), its own checks and what-if, and
-  the same figures again when the partition and its ECO were rebuilt by make on a new machine (runs
-  016 and 019).
-- The top's route (run 018). The output stage and the pixel FIFO are fenced under the pixel pins and
-  the unpacker east of the third bank column during global placement, which cuts the nets across that
-  column from 438 to 240; the global route needs 6 extra iterations and 171.8 mm, and the detailed
-  route falls from 7,792 violations to 0 in seven passes. Four earlier attempts (runs 014 to 017)
-  stalled between 20,201 and 537 violations, all of them at last over that column.
-- The top's repair stage: the ECO script on the routed top, on the installed kit, repairs slew, then
-  setup with 40 ps of margin and hold with 10 ps, and routes again (setup -26.4 to +46.1 ps at SS by
-  the stage's timing, run 019); its database is the final one. The margin covers the kit update's cost
-  (18.3 ps) and the route's loss against the repair's estimate (14.6 ps in run 018's ECO). make
-  deletes the target of a failed stage.
-- The top's whole sign-off run on the repaired database: SIGNOFF PASS with 29 checks passed (run
-  019): setup +46.1 ps at SS, hold +9.6 ps at FF, no router or DRC violation, LVS clean, every pin
-  within the slew limit, port-register skew 10.2 ps at SS and 19.5 ps at FF, static IR 1.15% on VDD
-  and 1.12% on VSS (estimates), 104.74 mW; runs/signoff.csv holds its figures.
-- Insertion and skew over every core_clk flop of both levels: 367.1 to 435.5 ps with 68.4 ps of skew
-  at SS and 211.4 to 256.8 ps with 45.4 ps at FF, within 595 ps and 100 ps, and setup and hold met at
-  both corners (flat timing, run 021; run 019: 52.6 ps and 34.7 ps).
-- The kit update's what-if on the repaired top: +27.8 ps of setup at SS under the updated capacitance
-  (+46.1 ps on the installed kit), +9.3 ps of hold at FF (run 019).
-- Tests for the surviving mutants and the weaknesses found by reasoning: the review cases `bf_disparity`,
-  `pm_hunt`, `slip_relock`, `full_rate`, `rounding` and `lag`, and a second top bench that checks each bank is
-  read only for its own entries. `pm_hunt` and `slip_relock` failed on the RTL and led to two fixes: the
-  deskew drops lock when the lanes' sym_valid differ, and a relocking aligner drops its last old-boundary
-  pair.
-- make redoes a stage when the content of its inputs changes (content stamps under build/stamps).
-- The top's supply: four rows of bumps on a 24 um pitch, centred, each feeding the M9 straps under its
-  whole pad, and M8 and M9 straps of 2.0 um; the grid's sliver vias at the banks' pin gaps are removed
-  (run 018).
-- The kit-update script writes the updated platform (capacitance of M1 to M7 in the RC settings and
-  the extraction rules, 133 banned cells set dont_use). The partition's ECO on it replaces the 9
-  AOI221x1, changes 20 cells and signs off, and its hand-off views are built (run 011,
-  doc/kit_update.rst).
-- On run 020's design, the top's ECO under the kit update (run 019, 25 ps of setup margin): it replaces the five banned
-  AOI221x1, changes 26 cells (0.19%, make check-eco-top), routes clean, and `signoff run
-  signoff/dprx_eco.toml` gives SIGNOFF PASS with 30 checks passed (setup +24.1 ps at SS, hold +9.2 ps
-  at FF). Flat timing on the ECO'd netlists of both levels passes: setup +24.1 ps, hold +36.3 ps,
-  369.8 to 421.7 ps with 52.0 ps of skew at SS; +218.3 ps, +9.2 ps, 212.1 to 246.2 ps with 34.1 ps at
-  FF. Run 018's ECO, at 10 ps of margin, had missed setup by 3.1 ps.
-- On run 020's design, `make signoff` from a clean checkout (commit ce63006, an empty build folder, run 020): every level
-  rebuilt to GDS, the ECOs included, SIGNOFF PASS at dprx_lane (29 passed), dprx_lane_eco (30), dprx
-  (30, the record check among them) and dprx_eco (31, the record check among them), the ECO change
-  counts passing (0.10% and 0.19%), and the floorplan, scan, reset, VT and flat timing checks passing;
-  every figure equals run 019's.
-- `signoff run --release` on the four configurations, on that build: SIGNOFF PASS at dprx_lane (29
-  passed), dprx_lane_eco (30), dprx (30) and dprx_eco (31) (run 020). Release 1.0 is tagged v1.0. On run 021's
-  build: SIGNOFF PASS at dprx_lane (29), dprx_lane_eco (30) and dprx (30, the record check among
-  them) and dprx_eco (31, the record check among them); v1.0 now marks the commit that records them.
-- The hand-off views of both levels (`make handoff-lane`, `make LANE_VIEW_SOURCE=routed handoff-top`):
-  GDS, LEF, Liberty and SPEF per corner, netlist, and the func and shift SDC resolved so that they read
-  in plain `sta`, checked against the flow SDC (doc/integration.rst).
+- Both levels signed off from one `make signoff` on a clean checkout (run 022): the partition, its
+  ECO under the kit update, the top on the routed partition's views and the top's ECO on the ECO'd
+  partition's views, each at SIGNOFF PASS, the record checks of dprx and dprx_eco among the passed.
+  The steps run side by side where one does not need another's result; the whole command took 3 hours 47
+  minutes, against 5 hours 21 minutes for run 020's steps in a row.
+- `signoff run --release` on the four configurations of that build: SIGNOFF PASS at dprx_lane (29
+  passed), dprx_lane_eco (30), dprx (30) and dprx_eco (31).
+- The 3:1 outline at the specified utilization, from the outline script: pixel FIFO banks upright and
+  flipped north-south in the three channels and an east column, pins facing the pixel port, bank
+  registers on both sides and a three-entry output buffer, pixel pins over the middle of the banks,
+  clock pins just west of the east column, each bank with its own M6 and M7 straps (runs 009 and
+  010, floorplan check).
+- The top's route: the output stage and the pixel FIFO fenced under the pixel pins and the unpacker
+  east of the third bank column during global placement (run 018); the detailed route falls from
+  8,530 violations to 0 in five passes (run 022).
+- Setup and hold at both levels: the top's repair stage, the ECO script on the routed top with 40 ps
+  of setup margin and 10 ps of hold margin, takes the route's -12.9 ps to +23.5 ps by its own
+  extraction, and sign-off reads +17.9 ps (run 022; the causes in runs 018 and 019).
+- The top's clock tree: core_clk reaches every flop of both levels within 595 ps and 100 ps of skew
+  at SS and FF (flat timing), and every port register within the port skew bar.
+- The kit update: the kit-update script writes the updated copy of the platform (capacitance of M1
+  to M7 in the RC settings and the extraction rules, 133 banned cells set dont_use; doc/kit_update.rst),
+  the partition's ECO replaces its 9 AOI221x1 and the top's ECO its 6, and the top's ECO upsizes the
+  driver of every pin that its design repair leaves over the slew limit by the start's SPEF (the
+  scan_in[29] buffer, from 324 ps to 215 ps). Flat timing on the ECO'd netlists passes.
+- The pacer keeps to the received lines (run 021): a line that leaves twice the fill length plus 64
+  symbol times or more after it was stored shortens the blanking after it by two pixel times; the
+  review case `lag` fails on the earlier pacer and passes on this one.
+- Tests for the surviving mutants and the weaknesses found by reasoning: the review cases
+  `bf_disparity`, `pm_hunt`, `slip_relock`, `full_rate`, `rounding` and `lag`, and a second top bench
+  that checks that each bank is read only for its own entries. `pm_hunt` and `slip_relock` failed on
+  the RTL and led to two fixes.
+- make redoes a stage when the content of its inputs changes (content stamps under build/stamps), and
+  run 022 repeats run 021's figures from an empty build folder: the build is deterministic at its
+  pinned thread counts.
+- The hand-off views of both levels: GDS, LEF, Liberty and SPEF per corner, netlist, and the func and
+  shift SDC resolved so that they read in plain `sta`, checked against the flow SDC
+  (doc/integration.rst).
 
-Open, each listed in signoff/pending with its figure unless said otherwise:
+Open:
 
-- Two sign-off mutants survive the release run of dprx (run 021), within the mutants bar: the bank
-  read-enable mutant, caught only by the second top bench, which a release run does not count, and
-  the lost reset of the pacer's start_left flop, which by reasoning changes no port (the flop is 0
-  from the second cycle of any core reset).
+- Sign-off mutants survive the release runs, each level within the mutants bar (signoff/pending). At
+  the top: the bank read-enable mutant, caught only by the second top bench, which a release run does
+  not count, and the lost reset of the pacer's start_left flop, which by reasoning changes no port
+  (the flop is 0 from the second cycle of any core reset). In the partition: the FEC solver's stage
+  valids losing the core reset and codeword A's read word loading in every cycle, which by reasoning
+  reach no port (doc/verification_lane.rst).
+- The partition's ECO and the top's repair stage repair slew on wire-load models; their sign-off runs
+  pass the slew limit, and the top's kit-update ECO upsizes what the SPEF still finds over it.
+- The 4K24 rounding lag over a whole frame (0.43 pixel times a line, within the correction's two) is
+  calculated, not simulated; the review cases run 6 and 144 lines.
+- The scan_in[29] pin lies 216 um from its load, the longest input wire of the top.
+- Timing rests on the pixel FIFO macro's typical-only view, and power and IR are estimates.
 
 ## Layout of the repository
 
@@ -169,7 +129,8 @@ flow makes a run-time copy of the platform under build/.
     make final-lane handoff-lane                         # the partition to GDS and its views
     make KIT_UPDATE=1 eco-lane handoff-eco-lane check-eco-lane   # the partition's ECO under the kit update
     make LANE_VIEW_SOURCE=routed final-top handoff-top   # the top on the routed partition, to GDS and its views
-    make signoff               # both levels and their ECOs to GDS, every signoff run and own check, at 8 threads
+    make signoff               # both levels and their ECOs to GDS, every signoff run and own check, at 8 threads,
+                               # steps side by side (SIGNOFF_JOBS=3), logs in build/signoff_steps/logs
     make picture               # layout pictures of the final databases, M7 to M9 hidden; builds nothing
 
 The test command is `make ci` (called by .ci/run). It runs the model's unit tests, `signoff run --only
