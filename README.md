@@ -56,8 +56,8 @@ Closed:
 - The 3:1 outline at the specified utilization, from the outline script: pixel FIFO banks upright and
   flipped north-south in the three channels and an east column, pins facing the pixel port, bank
   registers on both sides and a three-entry output buffer, pixel pins over the middle of the banks,
-  clock pins just west of the east column, each bank with its own M6 and M7 straps (runs 009 and
-  010, floorplan check).
+  clock pins just west of the east column, each bank with its own M6 and M7 straps (floorplan
+  check, run 022).
 - The top's route: the output stage and the pixel FIFO fenced under the pixel pins and the unpacker
   east of the third bank column during global placement (run 018); the detailed route falls from
   8,530 violations to 0 in five passes (run 022).
@@ -97,7 +97,7 @@ Open:
   pass the slew limit, and the top's kit-update ECO upsizes what the SPEF still finds over it.
 - The 4K24 rounding lag over a whole frame (0.43 pixel times a line, within the correction's two) is
   calculated, not simulated; the review cases run 6 and 144 lines.
-- The scan_in[29] pin lies 216 um from its load, the longest input wire of the top.
+- The scan_in[29] pin lies 216 um from its load; the kit-update ECO upsizes its input buffer.
 - Timing rests on the pixel FIFO macro's typical-only view, and power and IR are estimates.
 
 ## Layout of the repository
