@@ -330,7 +330,12 @@ HBR3, Mvid 12,014 for 12,014.93 leaves the pacer 0.43 pixel times a line slow. W
 the lag would reach the FIFO's 1,024 pixels near line 2,000 of a frame. With it, the line starts reach
 the limit after about 160 lines and stay there. At the limit a line start waits 304 symbol times, in
 which about 56 entries (112 pixels) arrive behind it, against the FIFO's 512. These figures are
-calculated from the rates and have not been simulated over a whole frame. The bench's lag case shows
+calculated from the rates. The reference model's pacer has run the 2,160 active lines of such a frame
+back to back, with one symbol time released in every cycle, so that the fill length is 0 and the limit
+64 symbol times (model test ``test_pacer_keeps_a_4k24_frame_with_mvid_rounded_down_to_the_received_lines``):
+every line start leaves 5 to 64 cycles after its store, and at most 172 entries wait. The same run
+without the correction ends at 2,521 cycles and 623 entries, past the FIFO's 512. The RTL has not run
+a whole frame. The bench's lag case shows
 the limit at work within a frame of 120 lines (see :doc:`verification_top`). A pacer faster than the source needs no correction: once its BLANK ends
 before the next line's first entry has arrived, it falls to IDLE, and that line starts after FILL, at
 the latency of a frame's first line, so its line period is longer by up to the spread.

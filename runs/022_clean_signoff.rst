@@ -182,6 +182,10 @@ Layout picture
 Not run
 -------
 
-- The 4K24 rounding lag over a whole frame is calculated, not simulated.
+- The 4K24 rounding lag over a whole frame was not run on the RTL. After this run a model test runs
+  the reference model's pacer over the frame's 2,160 active lines back to back (fill length 0): line
+  starts leave 5 to 64 cycles after their store and at most 172 entries wait, against 2,521 cycles and
+  623 entries without the correction (:doc:`../doc/top`, line start latency). The test reads nothing
+  that the build or the sign-off runs read.
 - The partition's ECO and the top's repair stage keep the slew repair on wire-load models; their
   sign-off runs pass the slew limit, and changing the ECO script would redo both levels.

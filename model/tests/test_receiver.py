@@ -214,6 +214,57 @@ def line_start_latencies(shortening, lines=300, period=397):
     return latencies
 
 
+def paced_lines(pacer, lines, period, entries, spacing):
+    """Lines of two-pixel entries arrive every period symbol times, one entry every spacing symbol
+    times, and a symbol time is released in every cycle. Returns the cycles from each line start's
+    store to its departure, and the most entries stored and not yet departed at any time."""
+    latencies = []
+    stored = 0
+    head = 0
+    most = 0
+    for cycle in range(lines * period + 4 * period):
+        line, offset = divmod(cycle, period)
+        if line < lines and offset % spacing == 0 and offset // spacing < entries:
+            if offset == 0:
+                pacer.store_line_start()
+            stored += 1
+            most = max(most, stored - head)
+        if head < stored:
+            k = head % entries
+            if pacer.step(True, (2, k == 0, k == entries - 1)):
+                if k == 0:
+                    latencies.append(cycle - (head // entries) * period)
+                head += 1
+        else:
+            pacer.step(True, None)
+    assert head == lines * entries
+    return latencies, most
+
+
+# 3840x2160 at 24 Hz on HBR3 with Mvid rounded down (12,014 for 12,014.93 at Nvid 32,768): the
+# pacer's line takes 5,500 x 32,768 / 12,014 = 15,001.17 symbol times against the source's 15,000,
+# 1.17 symbol times (0.43 pixel times) slower a line. The frame's 2,160 active lines follow each other
+# without a vertical blanking, which would let the pacer restart from the received lines.
+UHD24_PACER = (12014, 32768, 5500, 3840)
+UHD24_LINE = dict(period=15000, entries=1920, spacing=5)
+
+
+def test_pacer_keeps_a_4k24_frame_with_mvid_rounded_down_to_the_received_lines():
+    # Without the shorter blanking the line start latency grows by about 1.17 symbol times a line.
+    pacer = Pacer(*UHD24_PACER)
+    pacer.SHORTENING = 0
+    uncorrected, _ = paced_lines(pacer, lines=400, **UHD24_LINE)
+    assert uncorrected[-1] - uncorrected[0] > 1.1 * 399
+    # With it the latency stops at twice the fill length (0 here) plus 64 symbol times over the whole
+    # frame, and the FIFO never holds more than 512 entries.
+    corrected, most = paced_lines(Pacer(*UHD24_PACER), lines=2160, **UHD24_LINE)
+    assert len(corrected) == 2160
+    assert max(corrected) <= 64 + 8
+    assert most <= PixelFifo.DEPTH
+    print(f"4K24 frame: line start latency {min(corrected)} to {max(corrected)} cycles, "
+          f"at most {most} entries stored; uncorrected {uncorrected[0]} to {uncorrected[-1]} in 400 lines")
+
+
 def test_pacer_keeps_a_slow_rate_to_the_received_lines():
     # Without the shorter blanking the lag grows by 1.5 pixel times (3 symbol times) a line.
     uncorrected = line_start_latencies(0)

@@ -95,8 +95,10 @@ Open:
   reach no port (doc/verification_lane.rst).
 - The partition's ECO and the top's repair stage repair slew on wire-load models; their sign-off runs
   pass the slew limit, and the top's kit-update ECO upsizes what the SPEF still finds over it.
-- The 4K24 rounding lag over a whole frame (0.43 pixel times a line, within the correction's two) is
-  calculated, not simulated; the review cases run 6 and 144 lines.
+- The 4K24 rounding lag (0.43 pixel times a line, within the correction's two) over a whole frame is
+  simulated on the reference model's pacer only (2,160 lines back to back: line starts 5 to 64 cycles
+  after their store, at most 172 of 512 entries waiting; without the correction 2,521 cycles and 623
+  entries); the RTL review cases run 6 and 144 lines.
 - The scan_in[29] pin lies 216 um from its load; the kit-update ECO upsizes its input buffer.
 - Timing rests on the pixel FIFO macro's typical-only view, and power and IR are estimates.
 
