@@ -387,6 +387,8 @@ $(addprefix ci-,$(CI_STEPS)): ci-%:
 # at the end if any did. Each step writes its log to build/signoff_steps/logs.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_JOBS ?= 3
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from each run's figures, after a change that moves them
+SIGNOFF_FLAGS ?=
 SIGNOFF_DIR := $(BUILD)/signoff_steps
 # The builds take the thread count of the recorded runs, since placement and the router's
 # results can change with it.
@@ -395,15 +397,15 @@ SIGNOFF_STEPS := lane-build signoff-lane lane-eco-build lane-eco-check signoff-l
   signoff-top top-eco-build top-eco-check signoff-top-eco own-checks
 
 so_lane-build = $(SIGNOFF_BUILD) final-lane handoff-lane platform-update
-so_signoff-lane = signoff run signoff/dprx_lane.toml -j $(SIGNOFF_THREADS)
+so_signoff-lane = signoff run signoff/dprx_lane.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 so_lane-eco-build = $(SIGNOFF_BUILD) KIT_UPDATE=1 eco-lane handoff-eco-lane
 so_lane-eco-check = $(SIGNOFF_BUILD) KIT_UPDATE=1 check-eco-lane
-so_signoff-lane-eco = signoff run signoff/dprx_lane_eco.toml -j $(SIGNOFF_THREADS)
+so_signoff-lane-eco = signoff run signoff/dprx_lane_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 so_top-build = $(SIGNOFF_BUILD) LANE_VIEW_SOURCE=routed final-top handoff-top
-so_signoff-top = signoff run signoff/dprx.toml -j $(SIGNOFF_THREADS)
+so_signoff-top = signoff run signoff/dprx.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 so_top-eco-build = $(SIGNOFF_BUILD) LANE_VIEW_SOURCE=routed KIT_UPDATE=1 eco-top
 so_top-eco-check = $(SIGNOFF_BUILD) LANE_VIEW_SOURCE=routed KIT_UPDATE=1 check-eco-top
-so_signoff-top-eco = signoff run signoff/dprx_eco.toml -j $(SIGNOFF_THREADS)
+so_signoff-top-eco = signoff run signoff/dprx_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 so_own-checks = $(SIGNOFF_BUILD) LANE_VIEW_SOURCE=routed check-floorplan check-scan check-reset check-vt \
   check-flat-timing check-flat-timing-eco
 

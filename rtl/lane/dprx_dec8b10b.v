@@ -4,6 +4,7 @@ module dprx_dec8b10b (
   input  wire       deskewed,
   input  wire       in_valid,
   input  wire [9:0] in_symbol,
+  input  wire       in_resumed,
   output reg        out_valid,
   output reg  [7:0] out_data,
   output reg        out_k,
@@ -49,8 +50,14 @@ module dprx_dec8b10b (
   wire fits_negative = six_in_negative & (six_plus ? four_in_positive : four_in_negative) & seven_allowed;
   wire fits_positive = six_in_positive & (six_minus ? four_in_negative : four_in_positive) & seven_allowed;
   wire code_err = ~fits_negative & ~fits_positive;
-  // the first symbol after reset or relock sets the running disparity instead of being checked against it
-  wire disp_err = ~code_err & disparity_known & ~(running_positive ? fits_positive : fits_negative);
+  // The running disparity is unknown after a reset, while deskewed is low, and for the first symbol of
+  // a block that follows a hunt (in_resumed). A symbol is checked only against a known disparity. One
+  // whose sub-blocks are both neutral, 000111, 111000, 0011 and 1100 aside, leaves it unknown; any
+  // other sets it.
+  wire known = disparity_known & ~in_resumed;
+  wire sets_disparity = (ones6 != 3'd3) | (abcdei == 6'b000111) | (abcdei == 6'b111000)
+                      | (ones4 != 3'd2) | (fghj == 4'b0011) | (fghj == 4'b1100);
+  wire disp_err = ~code_err & known & ~(running_positive ? fits_positive : fits_negative);
 
   // running disparity from the received sub-blocks, errors or not
   wire middle_positive = ((ones6 > 3'd3) | (abcdei == 6'b000111)) ? 1'b1
@@ -128,7 +135,7 @@ module dprx_dec8b10b (
       out_valid <= in_valid;
       if (in_valid) begin
         running_positive <= end_positive;
-        disparity_known <= 1'b1;
+        disparity_known <= known | sets_disparity;
       end
     end
   end

@@ -12,6 +12,7 @@ module dprx_fec #(
   output wire       message_marker,
   output wire       out_valid,
   output wire [9:0] out_symbol,
+  output wire       out_resumed,
   output wire       evt_corrected,
   output wire       evt_uncorrectable
 );
@@ -30,6 +31,7 @@ module dprx_fec #(
   wire [6:0] address;
   wire       block_fec;
   wire       block_slot;
+  wire       block_resumed;
 
   dprx_fec_framer u_framer (
     .clk(clk),
@@ -48,7 +50,8 @@ module dprx_fec #(
     .word_position(word_position),
     .address(address),
     .block_fec(block_fec),
-    .block_slot(block_slot)
+    .block_slot(block_slot),
+    .block_resumed(block_resumed)
   );
 
   assign message_marker = message && in_marker;
@@ -302,6 +305,7 @@ module dprx_fec #(
     .entry(end_a),
     .entry_fec(block_fec),
     .entry_slot(block_slot),
+    .entry_resumed(block_resumed),
     .start(start),
     .release_b(release_b),
     .root_a_1(root_a_1),
@@ -323,6 +327,7 @@ module dprx_fec #(
     .read_data_b(read_data_b),
     .out_valid(out_valid),
     .out_symbol(out_symbol),
+    .out_resumed(out_resumed),
     .evt_corrected(evt_corrected),
     .evt_uncorrectable(evt_uncorrectable)
   );

@@ -15,7 +15,8 @@ module dprx_fec_framer (
   output wire [1:0] word_position,
   output wire [6:0] address,
   output reg        block_fec,
-  output reg        block_slot
+  output reg        block_slot,
+  output reg        block_resumed
 );
 
   // PM (K28.3) in its RD- form, abcdei fghj = 001111 0011
@@ -45,6 +46,7 @@ module dprx_fec_framer (
     if (!rst_n) begin
       block_fec <= 1'b0;
       block_slot <= 1'b0;
+      block_resumed <= 1'b0;
       hunting <= 1'b0;
       skipping <= 1'b0;
       skip_count <= 3'd0;
@@ -54,6 +56,7 @@ module dprx_fec_framer (
     end else if (!desk) begin
       block_fec <= fec_en;
       block_slot <= 1'b0;
+      block_resumed <= 1'b0;
       hunting <= fec_en;
       skipping <= 1'b0;
       skip_count <= 3'd0;
@@ -61,8 +64,9 @@ module dprx_fec_framer (
       count <= 9'd0;
       first <= 1'b1;
     end else if (framing) begin
-      // the mode follows fec_en until a block starts
+      // the mode follows fec_en until a block starts, and the block marks the symbols dropped before it
       block_fec <= fec_en;
+      block_resumed <= 1'b1;
       if (!fec_en) begin
         hunting <= 1'b0;
         skipping <= 1'b0;
@@ -84,6 +88,7 @@ module dprx_fec_framer (
         first <= 1'b1;
         block_slot <= !block_slot;
         block_fec <= fec_en;
+        block_resumed <= 1'b0;
         hunting <= fec_en && !block_fec;
       end else begin
         count <= count + 9'd1;

@@ -7,6 +7,7 @@ module dprx_fec_scheduler #(
   input  wire        entry,
   input  wire        entry_fec,
   input  wire        entry_slot,
+  input  wire        entry_resumed,
   input  wire        start,
   input  wire        release_b,
   input  wire [9:0]  root_a_1,
@@ -28,18 +29,21 @@ module dprx_fec_scheduler #(
   input  wire [63:0] read_data_b,
   output reg         out_valid,
   output reg  [9:0]  out_symbol,
+  output reg         out_resumed,
   output reg         evt_corrected,
   output reg         evt_uncorrectable
 );
 
-  // block mode and slot, held from the end of codeword A until its output starts
+  // block mode, slot and hunt mark, held from the end of codeword A until its output starts
   reg pending_fec;
   reg pending_slot;
+  reg pending_resumed;
 
   always @(posedge clk) begin
     if (entry) begin
       pending_fec <= entry_fec;
       pending_slot <= entry_slot;
+      pending_resumed <= entry_resumed;
     end
   end
 
@@ -89,6 +93,7 @@ module dprx_fec_scheduler #(
   reg [1:0] r0_position;
   reg       r0_first;
   reg       r0_fec;
+  reg       r0_resumed;
 
   always @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -108,6 +113,7 @@ module dprx_fec_scheduler #(
       r0_position <= index[2:1];
       r0_first <= index[8:1] == 8'd0;
       r0_fec <= fec;
+      r0_resumed <= start && pending_resumed;
       read_address <= {slot, index[8:3]};
     end
   end
@@ -120,6 +126,7 @@ module dprx_fec_scheduler #(
   reg [1:0] r1_position;
   reg       r1_first;
   reg       r1_fec;
+  reg       r1_resumed;
 
   always @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -139,6 +146,7 @@ module dprx_fec_scheduler #(
       r1_position <= r0_position;
       r1_first <= r0_first;
       r1_fec <= r0_fec;
+      r1_resumed <= r0_resumed;
     end
   end
 
@@ -220,6 +228,7 @@ module dprx_fec_scheduler #(
   reg [1:0] r2_position;
   reg       r2_first;
   reg       r2_fec;
+  reg       r2_resumed;
   reg [9:0] r2_correction;
 
   always @(posedge clk) begin
@@ -236,6 +245,7 @@ module dprx_fec_scheduler #(
       r2_position <= r1_position;
       r2_first <= r1_first;
       r2_fec <= r1_fec;
+      r2_resumed <= r1_resumed;
       r2_correction <= correction;
     end
   end
@@ -261,6 +271,7 @@ module dprx_fec_scheduler #(
   always @(posedge clk) begin
     if (r2_valid) begin
       out_symbol <= received ^ r2_correction;
+      out_resumed <= r2_resumed;
     end
   end
 

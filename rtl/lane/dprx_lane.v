@@ -134,6 +134,7 @@ module dprx_lane #(
   // FEC
   wire       fec_valid;
   wire [9:0] fec_symbol;
+  wire       fec_resumed;
   wire       fec_corrected;
   wire       fec_uncorrectable;
 
@@ -151,6 +152,7 @@ module dprx_lane #(
     .message_marker    (message_marker),
     .out_valid         (fec_valid),
     .out_symbol        (fec_symbol),
+    .out_resumed       (fec_resumed),
     .evt_corrected     (fec_corrected),
     .evt_uncorrectable (fec_uncorrectable)
   );
@@ -170,6 +172,7 @@ module dprx_lane #(
     .deskewed     (deskewed),
     .in_valid     (fec_valid),
     .in_symbol    (fec_symbol),
+    .in_resumed   (fec_resumed),
     .out_valid    (decoded_valid),
     .out_data     (decoded_data),
     .out_k        (decoded_k),

@@ -40,8 +40,10 @@ module dprx_regs (
 );
 
   // request from the apb domain
-  // After a core reset a request that was raised before it is answered with an error and reaches
-  // nothing. stale stays set from the reset until the request is seen low.
+  // After a core reset a request that was raised before it and not yet answered is answered with an
+  // error and reaches nothing. stale stays set from the reset until the request is seen low. The
+  // acknowledge falls only with the request, a core reset included, so that the response stays held
+  // from the acknowledge until the request falls.
   wire request_seen;
   reg  stale;
 
@@ -57,7 +59,7 @@ module dprx_regs (
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      acknowledge <= 1'b0;
+      acknowledge <= acknowledge & request_seen;
       stale <= 1'b1;
     end else begin
       acknowledge <= request_seen;
