@@ -289,6 +289,12 @@ include flow/common/handoff.mk
 # own checks that signoff does not make
 include signoff/scripts/checks.mk
 
+# apb slave and register file under reset sweeps
+.PHONY: sim-apb-crossing
+
+sim-apb-crossing:
+	THREADS=$(THREADS) tb/top/run_apb_crossing.sh
+
 # continuous integration
 # Each step leaves its log and its result (pass or fail, with seconds) under build/ci. A failed step
 # stops only the steps that need its results, and the summary counts a step that never ran as failed.
@@ -301,7 +307,7 @@ CI_CHECKS := lock,design,bench,mutants,coverage
 # the flow's critical path first, so that make starts it ahead of the rest
 CI_STEPS := platform synth-lane place-lane views-lane synth-top place-top early-top floorplan-top scan-top \
   function-top function-lane early-lane floorplan-lane scan-lane reset-lane reset-top vt-lane vt-top \
-  latency-fec1 model
+  latency-fec1 apb-crossing model
 
 # a signoff step passes on exit 0 with PASS or PARTIAL as the verdict, its last line
 CI_VERDICT = tail -n 1 $(CI_DIR)/logs/$*.log | grep -Eq '^SIGNOFF (PASS|PARTIAL)( |$$)'
@@ -326,6 +332,7 @@ ci_reset-top = $(MAKE) check-reset-top
 ci_vt-lane = $(MAKE) check-vt-lane
 ci_vt-top = $(MAKE) check-vt-top
 ci_latency-fec1 = $(MAKE) sim-latency-fec1
+ci_apb-crossing = $(MAKE) sim-apb-crossing
 ci_function-lane = signoff run signoff/dprx_lane.toml --only $(CI_CHECKS) --out $(CI_DIR)/function_lane \
   -j $(THREADS) && $(CI_VERDICT)
 ci_function-top = signoff run signoff/dprx.toml --only $(CI_CHECKS) --out $(CI_DIR)/function_top \

@@ -50,7 +50,9 @@
       "+test=fifo",
       "+test=fec_switch",
       "+test=disparity",
-      "+test=marker"
+      "+test=marker",
+      "+test=fec_resume",
+      "+test=relock"
     ]
   },
   "spec": [

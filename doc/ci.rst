@@ -6,7 +6,7 @@ packages make, time and python3 and the Python package pytest, removes any build
 ``make ci``. The EDA tools (OpenROAD and its flow scripts, Yosys, Icarus Verilog, Verilator and signoff)
 are taken from the machine. CI passes when ``make ci`` exits with 0. Its last line counts the steps::
 
-   ci: 20 passed, 0 failed
+   ci: 21 passed, 0 failed
 
 CI holds the design to its functional benches, to the constraints of both levels and to the floorplan and
 scan targets. It builds each level only as far as detailed placement. Clock trees, routing, timing with
@@ -48,6 +48,7 @@ function-top    the same for signoff/dprx.toml                                  
 vt-lane         ``make check-vt-lane``, SLVT share of the placed partition            scan-lane
 vt-top          ``make check-vt-top``, SLVT share of the placed top                   scan-top
 latency-fec1    ``make sim-latency-fec1``, the latency run at FEC_DECODERS = 1        (first)
+apb-crossing    ``make sim-apb-crossing``, the APB crossing bench                     (first)
 model           ``python3 -m pytest -q model/tests``                                  (first)
 ==============  ====================================================================  =======================
 

@@ -50,6 +50,8 @@ message_marker     out   1     in_marker of a symbol that the framer takes as a 
                                while hunting, not registered
 out_valid          out   1     a symbol leaves, registered
 out_symbol         out   10    corrected code group, registered
+out_resumed        out   1     with out_valid, the symbol is the first of a block that follows a hunt,
+                               registered
 evt_corrected      out   1     with out_valid of a codeword's first symbol, the codeword had 1 or 2 errors
 evt_uncorrectable  out   1     with out_valid of a codeword's first symbol, the codeword is uncorrectable
 ================== ===== ===== ===========================================================================
@@ -106,6 +108,11 @@ follows. FEC on to on starts the next block at once, on to off starts a 508-symb
 symbol, off to on starts a hunt, and off to off starts the next 508-symbol block. The parity skip after
 a PM counts as part of the hunt, so fec_en falling during it ends the search and the next symbol starts
 an FEC-off block.
+
+A block that starts after the hunting or skipping state is marked, and the scheduler passes the mark to
+out_resumed of the block's first output symbol. The decode stage takes the running disparity as unknown
+for that symbol (:doc:`lane`), because the symbols dropped in between carried the transmitter's disparity
+chain on.
 
 Syndromes and buffers
 ---------------------

@@ -87,6 +87,9 @@ unmapped address                                    1 cycle                     
 core domain in reset                                1 cycle                         apb_pslverr = 1, apb_prdata = 0, nothing changes
 write to a read-only register                       4 or 5 cycles                   ignored, apb_pslverr = 0
 core reset asserted while a request is pending      completes when answered         apb_pslverr = 1, apb_prdata = 0, nothing changes
+and not yet answered
+core reset asserted after the request is answered   at most as a register access    the answered value with apb_pslverr = 0, or
+and before the transfer completes                                                   apb_pslverr = 1 with apb_prdata = 0
 ==================================================  ==============================  ===========================
 
 The APB slave sees the core reset through its own two-flop synchronizer of the core_rst_n port. A

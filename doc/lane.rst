@@ -224,8 +224,12 @@ and evt_code_err or evt_disparity_err pulses with it.
 The running disparity follows the received sub-blocks whether or not the symbol is in error. After abcdei
 it is positive for more than three ones or 000111, negative for fewer than three ones or 111000, and
 unchanged otherwise. fghj acts the same way with two ones as neutral, 0011 as positive and 1100 as
-negative. After a core reset and while the registered cfg_deskewed is low the running disparity is
-unknown. The first symbol decoded after that is not checked for disparity and sets it, so a relock never
+negative. The running disparity is unknown after a core reset and while the registered cfg_deskewed is
+low. It is unknown again for the first symbol of a block that follows a hunt, because the transmitter's
+disparity chain runs on through the symbols that the hunt drops (out_resumed of the FEC path marks that
+symbol). A symbol is checked for disparity only while the disparity is known. A symbol whose sub-blocks
+are both neutral (other than 000111, 111000, 0011 and 1100) leaves an unknown disparity unknown, and the
+first symbol with a sub-block that sets the disparity makes it known. So a relock or an FEC switch never
 counts a disparity error whatever the transmitter's disparity.
 
 sym_k is 1 for 001111 or 110000 (K28) and for the D23, D27, D29 and D30 sub-blocks followed by 0111 or

@@ -258,8 +258,9 @@ Per lane the output is the sequence of symbols on sym_data, sym_k and sym_err:
 - With FEC on, the output starts at M0 of the first block after the hunt and the message symbols of
   every whole block leave in stream order after correction. With FEC off, every symbol of every whole
   block leaves.
-- The first symbol after a lock is not checked for disparity. It sets the running disparity from its
-  own sub-blocks, so a lock on a BS sent at either disparity reports no error.
+- The running disparity is unknown after a lock and after a hunt, and is set by the first symbol that
+  is not neutral, as :doc:`lane` (8b/10b decoding) gives. A lock or an FEC switch on a clean link
+  therefore reports no disparity error whatever the transmitter's disparity.
 - The descrambler starts from 0xFFFF at the first symbol after lock, so data before the first SR is
   not descrambled correctly. The top takes no content before that SR when scrambling is on. An SR with
   a disparity error still reloads the LFSR (model choice).

@@ -147,7 +147,13 @@ The RTL was frozen at commit 2eb434f. Later RTL changes need a reason from a rep
 failing test. Three came after the freeze. The bank registers and the three-entry output buffer came
 with the column floorplan (review of the revised floorplan, case F2). The deskew drops lock when the
 active lanes' sym_valid differ, and a relocking aligner drops its last pair taken at the old boundary,
-each after a directed test failed (review cases ``pm_hunt`` and ``slip_relock`` of the top bench). The
+each after a directed test failed (review cases ``pm_hunt`` and ``slip_relock`` of the top bench). Two
+more came after release 1.0, each with a directed test that failed before it. The decode stage takes the
+running disparity as unknown for the first symbol of a block that follows a hunt, and a symbol neutral in
+both sub-blocks leaves an unknown disparity unknown, so that an FEC switch or a relock on a clean link
+counts no disparity error (runs ``fec_resume`` and ``relock`` of the partition bench). The register
+file's acknowledge falls only with the request, a core reset included, so that the response held for
+the APB domain never changes while the slave may sample it (the APB crossing bench). The
 outline of the column floorplan is frozen in ``flow/common/outline.tcl``. ``signoff/scripts/check_floorplan.py`` holds every level's
 floorplan and placed databases to it:
 

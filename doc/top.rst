@@ -403,7 +403,8 @@ address, the write flag and pwdata[5:0] when a transfer starts and raises the re
 synchronizes the request and performs the access in the cycle in which the synchronized request rises.
 In the same cycle the read data is captured, and the acknowledge rises in the next. The slave
 synchronizes the acknowledge, completes the transfer, and drops the request. A new request waits until
-the acknowledge is seen low.
+the acknowledge is seen low. The response stays unchanged from the acknowledge until the request is seen
+low, a core reset included, because the acknowledge falls only with the synchronized request.
 
 A transfer starts in its setup phase. The first transfer after an APB reset may also start in its
 access phase, so that one whose setup phase fell in the last cycle of the reset is still served.
@@ -483,9 +484,11 @@ The slave synchronizes the core_rst_n port itself rather than the core domain's 
 first transfer after a core reset has the outcome given above whatever the phase between the clocks.
 
 A core reset short enough that the slave never sees it can still meet a pending request. The core domain
-then answers the request that was raised before its reset with an error and performs nothing. A flag set
-by the reset and cleared when the request is seen low marks such a request, and the slave completes it
-with apb_pslverr = 1 and apb_prdata = 0.
+then answers a request that was raised before its reset and not yet answered with an error, and performs
+nothing. A flag set by the reset and cleared when the request is seen low marks such a request, and the
+slave completes it with apb_pslverr = 1 and apb_prdata = 0. A request already answered keeps its
+acknowledge and response through the reset, so the slave completes it either with the answered value or,
+once it sees the reset, with apb_pslverr = 1 and apb_prdata = 0, and never with a mix of the two.
 
 An APB reset during a transfer ends it. A write whose request reached the core domain is performed
 once, otherwise it is not performed. After the reset the slave raises no request until the acknowledge

@@ -44,11 +44,11 @@ Bits       Contents
 =========  ================================================================================
 
 Header word 0 is the number of code groups and word 1 bit 0 says that the content is scrambled. Words 2
-to 7 are the release indices at which the FEC switch run flips cfg_fec_en, word 8 is the symbol at which
-the retrained link starts in the reset run, and words 10 to 12 hold the slips of the alignment run (symbol
-index in bits 31:0, slip in bits in 39:32). In the marker case words 10 and 11 hold its two slips in the
-same layout. Word 13 holds the alignment run's slip with FEC on in the same
-layout, and word 14 the symbol up to which the aligner must keep its boundary after it.
+to 7 are the release indices at which the FEC switch run flips cfg_fec_en (words 2 to 13 in the FEC resume
+case), word 8 is the symbol at which the retrained link starts in the reset run, and words 10 to 12 hold
+the slips of the alignment run (symbol index in bits 31:0, slip in bits 39:32). In the marker case words
+10 and 11 hold its two slips in the same layout. Word 13 holds the alignment run's slip with FEC on in the
+same layout, and word 14 the symbol up to which the aligner must keep its boundary after it.
 
 Deskew and release
 ------------------
@@ -67,7 +67,10 @@ is the first marker at or after the head when the head is known. After a reset, 
 aligner the head is not known, and the held marker is the last one sent at least three core cycles before
 fifo_marker rose, which must be no more than 48 cycles old. From the held marker on, each release pops the
 next symbol. The FEC framing, the hunt for PM and the switch of cfg_fec_en at a block boundary are
-followed from the popped symbols as :doc:`fec` gives them.
+followed from the popped symbols as :doc:`fec` gives them. cfg_fec_en is driven from a testbench flop
+like the release, so the framer takes each released symbol with the value that the testbench set at its
+release. A fall of cfg_fec_en during a hunt or its parity skip drops the symbol of that cycle, if any, and
+the next symbol starts an FEC-off block.
 
 Checks
 ------
@@ -77,15 +80,18 @@ Every symbol of a complete block is checked when it leaves:
 * Timing. M0 is sampled exactly D cycles after the release of P6 and M1 exactly D cycles after the release
   of P7 (symbols 506 and 507 of a plain block), and the rest of the block follows in consecutive cycles.
   D is taken from the first block of the run and must then hold for every codeword, in both modes.
-* Value. The code group from the RS decoder is decoded with the model's table and a running disparity
-  that the first symbol after each lock sets without a disparity check, then descrambled with the testbench's LFSR under
-  the registered cfg_scramble_en. sym_data, sym_k, sym_err, evt_code_err and evt_disparity_err must
-  match.
+* Value. The code group from the RS decoder is decoded with the model's table and the running disparity,
+  then descrambled with the testbench's LFSR under the registered cfg_scramble_en. sym_data, sym_k,
+  sym_err, evt_code_err and evt_disparity_err must match. The disparity is unknown after each lock and
+  at the first symbol of every block that follows a hunt, and no disparity error is expected while it is
+  unknown. A symbol whose sub-blocks are both neutral (000111, 111000, 0011 and 1100 aside) leaves it
+  unknown, and the first other symbol sets it.
 * Events. evt_fec_corrected and evt_fec_uncorrectable pulse with M0 for codeword A and with M1 for
   codeword B exactly when the model's decoder corrected the codeword or found it uncorrectable, and at
   no other time. No event pulses without sym_valid.
 * Content. While the descrambler is known to be in step (from an SR with no lane content dropped since),
-  the symbol must equal the model's symbol before scrambling, unless the codeword could not be repaired.
+  or in every symbol of an unscrambled case, the symbol must equal the model's symbol before scrambling,
+  unless the codeword could not be repaired.
 * Port status. fifo_fault must stay 0 except where a run causes a fault, and must be 0 three cycles after
   cfg_deskewed rises. From the third cycle of a lock, fifo_marker may be 1 only three cycles after a
   release that popped a marker, and with FEC off it must be 1 after every such release. Slips and
@@ -146,6 +152,16 @@ marker      FEC off, enhanced framing (BS BF BF BS, every fourth SR  the held ma
             1-bit slips inside a BS sequence, after which the        each slip the same, where the first pair written at the
             locked aligner moves on a later opening BS that is       new boundary holds BF and the closing BS
             first in its pair
+fec_resume  FEC on, no scrambling. Four times cfg_fec_en falls in    no disparity or code error, every symbol as sent, the
+            an FEC block and rises in the last of 3 to 6 plain       blocks of both modes in order; six blocks after a hunt,
+            blocks, and the hunt drops the next FEC block whole.     with the disparity changed across the dropped symbols
+            Then cfg_fec_en falls 101 symbols into a hunt, before    before at least four of them
+            any PM
+relock      FEC on, no scrambling, 256-symbol lines; 32 searches,    no disparity error after any lock, every symbol as sent;
+            each once eight symbols of the first block after the     at least 12 of the 33 locks led by neutral symbols and
+            last lock have left; M0 of every block that the source   then a symbol of positive disparity
+            starts at positive disparity made a data symbol with
+            two neutral sub-blocks (M1 as well in every third)
 ==========  =======================================================  ========================================================  =========================
 
 The FIGURE lines become the figures bench_min_lane_symbols_per_cycle (at least 1.0) and
@@ -173,6 +189,26 @@ with none at another boundary between them) and ends the watch 200 symbols later
 misaligned code group from the slip to 200 symbols past the watch equals PM, so that the hunt finds
 nothing. Until the watch ends cfg_deskewed must stay high, stat_aligned must stay 1 and fifo_fault must
 stay 0. cfg_fec_en is then cleared, and the link is reset.
+
+Hunts in the FEC resume and relock runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both cases are unscrambled, so every symbol is compared with the model's. In the FEC resume case one
+disparity chain runs through every message and plain symbol, and PM and parity take no part in it. A
+hunt that drops message symbols can therefore leave the transmitter at the other disparity than the last
+symbol that left. The generator picks the number of plain blocks so that this happens in the first, third
+and fourth of the four returns to FEC and not in the second. The hunt that cfg_fec_en ends is cut where
+the disparity before the cut symbol and before the next one both differ from that at the start of the
+hunt, because the symbol of the cycle in which the fall is registered may be dropped or may start the
+FEC-off block, depending on the releases. No parity symbol takes a marker's code group, because the
+parity of the block in which cfg_fec_en falls is popped with cfg_fec_en low, where every marker must be
+flagged.
+
+In the relock case the generator makes M0 a data symbol with two neutral sub-blocks (D11.2, D5.6, D19.1
+and D26.5 in turn, each valid at either disparity) wherever the transmitter's disparity before M0 is
+positive, and M1 as well in every third such block. The first symbol that sets the disparity then comes
+from the positive column, while the decode stage starts from negative after a lock. Which block follows a
+relock depends on the release timing, so only some of the relocks meet such a block.
 
 Slips in the marker run
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -343,6 +343,88 @@ that is not. The sign-off mutant with bank 3's read enable stuck at 1 (``dprx_pi
 bank_read_enable) fails it at the second read of bank 3, which is of word 0 again. A second bench counts
 for the mutant and coverage checks but not at a release.
 
+APB crossing bench
+------------------
+
+The handshake between ``dprx_apb`` and ``dprx_regs`` cannot be seen at the ports, and a zero-delay
+simulation of the whole design shows only clean transfers there. ``tb/top/dprx_apb_crossing_tb.sv``
+therefore instantiates the two modules with both reset synchronizers, wired as in ``dprx``, and watches
+the request and response signals between them. The status and MSA inputs of the register file are tied
+to fixed values (STATUS reads 0x53A, MSA_MVID 0x1777 and MSA_HWIDTH 1920), and no counter event is
+driven. core_clk runs at 0.9434 ns and apb_clk at 10 ns, with their first edges 0.113 ns and 0.25 ns
+after time zero.
+
+Each case writes CTRL with one of eight values, leaves two idle cycles and then makes the swept transfer,
+while one reset pulse is placed at an offset from the apb_clk edge that samples its setup phase. The
+offsets run from -22 ns to +42 ns, which covers the cycle before the setup phase, the whole transfer and
+the start of the next one. Every sweep runs once with each of its two pulse widths.
+
+============  ======================================================  ===================  =========
+Reset         Swept transfer                                          Pulse width          Step
+============  ======================================================  ===================  =========
+core_rst_n    read of CTRL, ID, STATUS, MSA_MVID or MSA_HWIDTH (CTRL  2.83 ns and 20.3 ns  0.0977 ns
+              every second case)
+core_rst_n    write of CTRL, followed by a read of CTRL after the     2.83 ns and 20.3 ns  0.2911 ns
+              reset
+apb_rst_n     write of CTRL or read of another register, followed at  3.7 ns and 16.3 ns   0.1937 ns
+              once by a read of CTRL or of a third register
+============  ======================================================  ===================  =========
+
+The short core pulse lasts three core cycles and may fall between two apb_clk edges, so the slave can miss
+it. The long one is just above the minimum width of two apb_clk periods (:doc:`interface`, APB) and
+always covers two apb_clk edges. The master is taken to share apb_rst_n. It drops its
+transfer at the first edge after an APB reset asserts and starts the next one in the same cycle, so a
+setup phase is on the bus while the slave is still in reset.
+
+======================  ==================================================================================
+Check                   Rule
+======================  ==================================================================================
+response hold           response_data and response_error keep the value that they take at the core_clk
+                        edge that raises acknowledge until request falls, also when core_rst_n is asserted
+                        in between
+request hold            request_word, request_write and request_wdata do not change while request or the
+                        register file's synchronized copy of it is high
+outcome                 every transfer ends with apb_pready, either with apb_pslverr = 0 and the register
+                        value (0 for a write) or with apb_pslverr = 1 and apb_prdata = 0
+CTRL after a core       a CTRL read gives the reset value 0x22 if core_rst_n fell before the request
+reset                   rose, and otherwise the written value. After the reset CTRL holds the swept write
+                        only if that write ended without apb_pslverr and its request rose after core_rst_n
+                        fell, and reads 0x22 in every other case. Under the short pulse a write refused
+                        after its request rose may also have been performed, and is counted
+CTRL after an APB       CTRL holds the swept write if its request rose, and the value before it otherwise
+reset
+watchdog                40 apb_clk cycles a transfer and 2 ms for the run
+======================  ==================================================================================
+
+Both hold checks sample at every core_clk edge before the flops update, which gives the values that the
+register file and the slave's flops see at that edge. The bench ends with ``BENCH PASS`` or prints one
+``BENCH FAIL`` line for each failed check, with the time and the values, up to 20.
+
+``make sim-apb-crossing`` runs ``tb/top/run_apb_crossing.sh``, which builds the bench with Verilator in
+build/tb_apb_crossing and runs it in about 8 s. The script passes when the last line is ``BENCH PASS``,
+no line holds ``BENCH FAIL``, and the bench reports at least 2,000 reads and 100 core resets asserted
+while a response was held. It fails when the build fails, the run crashes or takes longer than 120 s, or
+either count is missing. CI runs it as the apb-crossing step.
+
+=============================================  ===========
+Result on the current RTL                      Count
+=============================================  ===========
+reads checked                                  2,425
+writes checked                                 2,864
+core resets (with a request pending)           1,751 (820)
+core resets while a response was held          768
+APB resets (with a request pending)            662 (310)
+writes refused after they were performed       10
+failed checks                                  0
+=============================================  ===========
+
+The ten writes refused after they were performed all come from the 2.83 ns core pulse, below the minimum
+width, where it spans the apb_clk edge at which the master drives the setup phase (asserted 0.07 ns to
+2.7 ns before it). The slave samples the pulse there, so its own synchronized copy of core_rst_n is 0 for
+the next apb_clk cycle only. The request rises at the next edge, the register file has left reset by then
+and performs the write, and one edge later the slave refuses the transfer with apb_pslverr = 1. CTRL then
+keeps the written value. No pulse of the minimum width or longer gives this outcome.
+
 Case files
 ----------
 

@@ -145,5 +145,11 @@ def decode(code, rd):
     return symbol & 0xFF, bool(symbol & K_FLAG), code_error, disparity_error, new_rd
 
 
+def sets_disparity(code):
+    """Whether the running disparity after the code group follows from its own sub-blocks alone."""
+    six, four = code & 0x3F, code >> 6
+    return _sub_block_rd(four, 4, _sub_block_rd(six, 6, 1)) == _sub_block_rd(four, 4, _sub_block_rd(six, 6, -1))
+
+
 def is_valid(code):
     return code in _TABLE[-1] or code in _TABLE[1]

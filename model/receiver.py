@@ -171,7 +171,7 @@ def aligned_marker(link):
 def lane_output(codes, start=0, fec=False, scramble=True):
     """sym_* sequence of one lane whose first released symbol is codes[start]."""
     rd = -1
-    first = True
+    known = False
     lfsr = Lfsr()
     symbols = []
     decoded = []
@@ -179,9 +179,9 @@ def lane_output(codes, start=0, fec=False, scramble=True):
         decoded.append(words)
         for offset, (index, code) in enumerate(zip(indices, block)):
             data, is_k, code_error, disparity_error, rd_next = code8b10b.decode(code, rd)
-            if first and disparity_error:
+            if not known and disparity_error:
                 data, is_k, code_error, disparity_error, rd_next = code8b10b.decode(code, -rd)
-            first = False
+            known = known or code8b10b.sets_disparity(code)
             rd = rd_next
             symbol = data | (0x100 if is_k else 0)
             if code_error:

@@ -1,6 +1,6 @@
 import pytest
 
-from model import hexfiles, receiver, stream
+from model import code8b10b, hexfiles, receiver, stream
 from model.receiver import (FLAG_FRAME_START, FLAG_LINE_END, FLAG_LINE_START, FLAG_SECOND_VALID, Entry, Pacer,
                             PixelFifo, after_overflow)
 
@@ -273,3 +273,15 @@ def test_pacer_keeps_a_slow_rate_to_the_received_lines():
     corrected = line_start_latencies(Pacer.SHORTENING)
     assert max(corrected) <= 64 + 8
     assert max(corrected[100:]) - min(corrected[100:]) <= 8
+
+
+def test_neutral_symbols_after_a_lock_leave_the_disparity_unknown():
+    # from positive disparity: two neutral groups, then groups whose column the reset value would fault
+    data = [0x4B, 0x4B] + [(7 * index + 3) & 0xFF for index in range(506)]
+    codes, _ = code8b10b.encode_stream(data, rd=1)
+    assert not code8b10b.sets_disparity(codes[0]) and not code8b10b.sets_disparity(codes[1])
+    assert code8b10b.decode(codes[2], -1)[3]
+    symbols = receiver.lane_output(codes, scramble=False).symbols
+    assert len(symbols) == 508
+    assert not any(symbol.disparity_error or symbol.code_error for symbol in symbols)
+    assert [symbol.data for symbol in symbols] == data

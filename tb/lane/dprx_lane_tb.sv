@@ -31,6 +31,7 @@ module dprx_lane_tb;
   logic link_rst_n = 1'b0;
   logic [19:0] link_data = 20'h0;
   logic cfg_fec_en = 1'b1;
+  bit fec_setting = 1'b1;
   logic cfg_scramble_en = 1'b1;
   logic cfg_deskewed = 1'b0;
   logic fifo_release = 1'b0;
@@ -274,11 +275,13 @@ module dprx_lane_tb;
   int framer_count = 0;
   int skip_left = 0;
   int block_first = 0;
+  bit block_resumed = 1'b0;
   longint block_e6 = 0;
   bit beyond = 1'b0;
 
   int queue_first [0:15];
   bit queue_fec [0:15];
+  bit queue_resumed [0:15];
   longint queue_e6 [0:15];
   longint queue_e7 [0:15];
   int queue_read = 0;
@@ -297,8 +300,10 @@ module dprx_lane_tb;
   int codewords_timed = 0;
 
   bit rd_plus = 1'b0;
+  bit rd_known = 1'b0;
   bit rd_reset_pending = 1'b0;
-  bit rd_first = 1'b0;
+  bit unknown_after_lock = 1'b0;
+  bit unknown_neutral = 1'b0;
   logic [15:0] lfsr [0:4];
   bit [4:0] lfsr_alive = 5'b00001;
   bit lfsr_synced = 1'b0;
@@ -320,6 +325,9 @@ module dprx_lane_tb;
   int disparity_errors = 0;
   int sr_seen = 0;
   int drain_symbols = 0;
+  int resumed_blocks = 0;
+  int resumed_turns = 0;
+  int neutral_locks = 0;
   int candidate_resolutions = 0;
   bit covered_single [0:1][0:253];
   bit covered_double [0:1][0:253];
@@ -344,6 +352,7 @@ module dprx_lane_tb;
     garbled = 1'b0;
     flushed = 1'b0;
     rd_plus = 1'b0;
+    rd_known = 1'b0;
     rd_reset_pending = 1'b0;
     lfsr[0] = 16'hffff;
     lfsr_alive = 5'b00001;
@@ -392,11 +401,12 @@ module dprx_lane_tb;
     markers_identified++;
   endfunction
 
-  function automatic void push_block(int first, bit fec, longint e6, longint e7);
+  function automatic void push_block(int first, bit fec, bit resumed, longint e6, longint e7);
     if (queue_count == 16)
       fail("more than 16 complete blocks wait for output");
     queue_first[queue_write] = first;
     queue_fec[queue_write] = fec;
+    queue_resumed[queue_write] = resumed;
     queue_e6[queue_write] = e6;
     queue_e7[queue_write] = e7;
     queue_write = (queue_write + 1) % 16;
@@ -415,18 +425,20 @@ module dprx_lane_tb;
       return;
     case (framer_state)
       HUNT:
-        if (code_of(index) == PM_CODE) begin
+        if (fec_setting && code_of(index) == PM_CODE) begin
           framer_state = SKIP;
           skip_left = 8;
         end
-      SKIP: begin
-        skip_left--;
-        if (skip_left == 0) begin
-          framer_state = BLOCK;
-          framer_fec = 1'b1;
-          framer_count = 0;
+      SKIP:
+        if (fec_setting) begin
+          skip_left--;
+          if (skip_left == 0) begin
+            framer_state = BLOCK;
+            framer_fec = 1'b1;
+            framer_count = 0;
+            block_resumed = 1'b1;
+          end
         end
-      end
       default: begin
         length = framer_fec ? FEC_BLOCK : OFF_BLOCK;
         if (framer_count == 0)
@@ -435,14 +447,15 @@ module dprx_lane_tb;
           block_e6 = cycle;
         if (framer_count == length - 1) begin
           if (index < symbol_count)
-            push_block(block_first, framer_fec, block_e6, cycle);
+            push_block(block_first, framer_fec, block_resumed, block_e6, cycle);
           else
             beyond = 1'b1;
           framer_count = 0;
-          if (cfg_fec_en && !framer_fec)
+          block_resumed = 1'b0;
+          if (fec_setting && !framer_fec)
             framer_state = HUNT;
           else
-            framer_fec = cfg_fec_en;
+            framer_fec = fec_setting;
         end else begin
           framer_count++;
         end
@@ -487,7 +500,13 @@ module dprx_lane_tb;
     end
   endfunction
 
-  function automatic void check_symbol(int index, bit fec, int position, bit in_drain);
+  // only a code group with two neutral sub-blocks leaves the disparity as it was (000111, 111000, 0011, 1100 do not)
+  function automatic bit sets_disparity(logic [9:0] code);
+    return $countones(code[5:0]) != 3 || code[5:0] inside {6'b000111, 6'b111000} ||
+           $countones(code[9:6]) != 2 || code[9:6] inside {4'b0011, 4'b1100};
+  endfunction
+
+  function automatic void check_symbol(int index, bit fec, int position, bit in_drain, bit resumed);
     logic [9:0] code;
     logic [11:0] decoded;
     logic [7:0] data;
@@ -497,6 +516,7 @@ module dprx_lane_tb;
     bit k;
     bit code_error;
     bit disparity_error;
+    bit turned;
     bit sr;
     bit corrected;
     bit uncorrectable;
@@ -504,16 +524,37 @@ module dprx_lane_tb;
 
     word = entry(index);
     code = fec ? fixed_of(index) : code_of(index);
+
+    // running disparity unknown after a lock and at the first symbol after a hunt
     if (rd_reset_pending) begin
       rd_plus = 1'b0;
+      rd_known = 1'b0;
       rd_reset_pending = 1'b0;
-      rd_first = 1'b1;
+      unknown_after_lock = 1'b1;
+      unknown_neutral = 1'b0;
+    end else if (resumed) begin
+      rd_known = 1'b0;
+      unknown_after_lock = 1'b0;
+      unknown_neutral = 1'b0;
+      resumed_blocks++;
     end
+
+    // Only a known disparity is checked. The first symbol that sets it is a turn when it comes from the
+    // other column than the last disparity (negative after a lock).
     decoded = decode_table[{rd_plus, code}];
-    // the first symbol after a lock sets the running disparity and is never a disparity error
-    if (rd_first && decoded[10])
+    turned = !rd_known && decoded[10];
+    if (turned)
       decoded = decode_table[{~rd_plus, code}];
-    rd_first = 1'b0;
+    if (!rd_known && sets_disparity(code)) begin
+      rd_known = 1'b1;
+      if (turned && !unknown_after_lock)
+        resumed_turns++;
+      if (turned && unknown_after_lock && unknown_neutral)
+        neutral_locks++;
+    end else if (!rd_known) begin
+      unknown_neutral = 1'b1;
+    end
+
     data = decoded[7:0];
     k = decoded[8];
     code_error = decoded[9];
@@ -569,9 +610,9 @@ module dprx_lane_tb;
       if (evt_fec_corrected != corrected || evt_fec_uncorrectable != uncorrectable)
         fail($sformatf("symbol %0d (block position %0d): evt_fec_corrected %0b evt_fec_uncorrectable %0b, expected %0b %0b",
                        index, position, evt_fec_corrected, evt_fec_uncorrectable, corrected, uncorrectable));
-      if (word[CONTENT] && !word[DAMAGED] && !code_error && !disparity_error && lfsr_alive == 5'b00001 &&
-          !lfsr_unknown &&
-          (stream_scrambled ? (cfg_scramble_en && lfsr_synced) : !cfg_scramble_en)) begin
+      if (word[CONTENT] && !word[DAMAGED] && !code_error && !disparity_error &&
+          (stream_scrambled ? (cfg_scramble_en && lfsr_synced && lfsr_alive == 5'b00001 && !lfsr_unknown)
+                            : !cfg_scramble_en)) begin
         if ({sym_k, sym_data} != word[28:20])
           fail($sformatf("symbol %0d: %0s %02h, the model sent %0s %02h", index, sym_k ? "K" : "D", sym_data,
                          word[28] ? "K" : "D", word[27:20]));
@@ -663,7 +704,7 @@ module dprx_lane_tb;
     end
     if (fec && out_pos == 0 && test_name == "fec_errors")
       count_codewords(first);
-    check_symbol(first + out_pos, fec, out_pos, in_drain);
+    check_symbol(first + out_pos, fec, out_pos, in_drain, queue_resumed[queue_read] && out_pos == 0);
     out_last = cycle;
     out_pos++;
     if (out_pos == length) begin
@@ -719,9 +760,10 @@ module dprx_lane_tb;
           head_known = 1'b1;
           held_valid = 1'b0;
           framer_on = 1'b1;
-          framer_fec = cfg_fec_en;
-          framer_state = cfg_fec_en ? HUNT : BLOCK;
+          framer_fec = fec_setting;
+          framer_state = fec_setting ? HUNT : BLOCK;
           framer_count = 0;
+          block_resumed = 1'b0;
           desk_rise_edge = cycle;
           rd_reset_pending = 1'b1;
           garbled = 1'b0;
@@ -756,6 +798,14 @@ module dprx_lane_tb;
           held_valid = 1'b0;
           marker_fall_check = cycle + 3;
           markers_dropped++;
+        end
+
+        // cfg_fec_en low ends a hunt or skip, dropping the symbol of that cycle, and an FEC-off block follows
+        if (framer_on && framer_state != BLOCK && !fec_setting) begin
+          framer_state = BLOCK;
+          framer_fec = 1'b0;
+          framer_count = 0;
+          block_resumed = 1'b1;
         end
 
         // The partition still flags a marker popped just before it registers cfg_deskewed low, so the
@@ -851,6 +901,9 @@ module dprx_lane_tb;
     end
     override_release = 1'b0;
     override_deskewed = 1'b0;
+
+    // the framer then meets each released symbol with the fec_setting of the edge that released it
+    cfg_fec_en <= fec_setting;
   end
 
   // scenario helpers
@@ -871,7 +924,7 @@ module dprx_lane_tb;
   endtask
 
   task automatic power_up(bit fec, bit scramble, int offset);
-    cfg_fec_en = fec;
+    fec_setting = fec;
     cfg_scramble_en = scramble;
     core_rst_n = 1'b0;
     link_rst_n = 1'b0;
@@ -1060,7 +1113,7 @@ module dprx_lane_tb;
     if (drive_position >= 10 * (longint'(index) - 1200))
       fail($sformatf("the stream is too close to FEC slip point %0d", index));
     `WAIT_FOR(framer_state == BLOCK && framer_count == 250, 4000, "the middle of a block")
-    cfg_fec_en = 1'b1;
+    fec_setting = 1'b1;
     slip_at = 10 * index;
     slip_bits = amount;
     slip_pending = 1'b1;
@@ -1072,7 +1125,7 @@ module dprx_lane_tb;
              int'(words[14]));
 
     // comma words around a link reset release
-    cfg_fec_en = 1'b0;
+    fec_setting = 1'b0;
     release_check(2, 1'b0);
     wait_locked(4000);
     wait_blocks(1, 3000);
@@ -1297,7 +1350,7 @@ module dprx_lane_tb;
       if (words[2 + i] != 0) begin
         wait_head(int'(words[2 + i]));
         @(negedge core_clk);
-        cfg_fec_en = !cfg_fec_en;
+        fec_setting = !fec_setting;
         flips++;
       end
     wait_stream_end();
@@ -1305,6 +1358,42 @@ module dprx_lane_tb;
              blocks_fec, blocks_off);
     if (blocks_off < 4 || blocks_fec < 6)
       fail("too few blocks in one of the modes");
+  endtask
+
+  // Each flip is made in the cycle in which the head reaches its index, so a fall during a hunt drops that
+  // symbol or none.
+  task automatic run_fec_resume();
+    int flips;
+    power_up(1'b1, 1'b0, 13);
+    wait_locked(4000);
+    flips = 0;
+    for (int i = 2; i < HEADER && words[i] != 0; i++) begin
+      wait_head(int'(words[i]));
+      fec_setting = !fec_setting;
+      flips++;
+    end
+    wait_stream_end();
+    $display("fec_resume: %0d switches of cfg_fec_en, %0d FEC blocks and %0d plain blocks, %0d blocks after a hunt",
+             flips, blocks_fec, blocks_off, resumed_blocks);
+    $display("fec_resume: the disparity changed across the symbols dropped before %0d of them", resumed_turns);
+    if (resumed_blocks < 6 || resumed_turns < 4)
+      fail("too few blocks after a hunt, or too few with a change of disparity");
+  endtask
+
+  task automatic run_relock();
+    power_up(1'b1, 1'b0, 5);
+    wait_locked(4000);
+    wait_blocks(1, 3000);
+    for (int i = 0; i < 32; i++) begin
+      search_request = 1'b1;
+      `WAIT_FOR(!desk_prev, 20, "the search")
+      wait_locked(4000);
+      `WAIT_FOR(queue_count > 0 && out_pos >= 8, 4000, "the first symbols after the relock")
+    end
+    $display("relock: 32 relocks with FEC on, %0d of %0d locks led by neutral symbols, then positive disparity",
+             neutral_locks, locks);
+    if (neutral_locks < 12)
+      fail("fewer than 12 locks were led by neutral symbols");
   endtask
 
   task automatic run_disparity();
@@ -1373,6 +1462,8 @@ module dprx_lane_tb;
       "fec_switch": run_fec_switch();
       "disparity": run_disparity();
       "marker": run_marker();
+      "fec_resume": run_fec_resume();
+      "relock": run_relock();
       default: fail("unknown test");
     endcase
     pass();

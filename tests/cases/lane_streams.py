@@ -7,7 +7,7 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
 from model import code8b10b, gf, rs, scrambler, stream  # noqa: E402
-from model.code8b10b import K28_0, K28_5, K_FLAG  # noqa: E402
+from model.code8b10b import D, K28_0, K28_5, K_FLAG  # noqa: E402
 
 OUT = ROOT / "tests" / "cases" / "lane"
 
@@ -587,6 +587,130 @@ def marker():
     return lane
 
 
+def running_disparity(codes, rd=-1):
+    """The transmitter's running disparity before each code group."""
+    running = []
+    for code in codes:
+        running.append(rd)
+        rd = code8b10b.decode(code, rd)[4]
+    return running
+
+
+# whether the transmitter's disparity must change across the FEC block that each hunt drops
+HUNT_TURNS = (True, False, True, True)
+
+
+def resume_stream(codes, symbols):
+    running = running_disparity(codes)
+
+    def turns(hunt):
+        return running[hunt] != running[hunt + stream.FEC_MESSAGE]
+
+    lane = LaneStream()
+    lane.scrambled = False
+    flips = []
+
+    # An even number of FEC blocks in every section keeps the markers at one phase modulo 20 bits.
+    start = 4 * stream.FEC_MESSAGE
+    lane.fec(codes[:start], symbols[:start])
+    flips.append(len(lane) - stream.FEC_BLOCK + 250)
+
+    # 3 to 6 plain blocks, cfg_fec_en rising in the last, then two FEC blocks of which the hunt drops the first
+    for turn in HUNT_TURNS:
+        counts = [count for count in range(3, 7) if turns(start + count * OFF_BLOCK) == turn]
+        if not counts:
+            raise ValueError(f"no plain run of 3 to 6 blocks gives a hunt with turn {turn}")
+        count = counts[0]
+        first = len(lane)
+        end = start + count * OFF_BLOCK
+        lane.plain(codes[start:end], symbols[start:end])
+        flips.append(first + (count - 1) * OFF_BLOCK + 250)
+        start = end + 2 * stream.FEC_MESSAGE
+        lane.fec(codes[end:start], symbols[end:start])
+        flips.append(len(lane) - stream.FEC_BLOCK + 250)
+
+    # A hunt that cfg_fec_en ends before any PM. The symbol released when the fall is registered may be
+    # dropped or may start the FEC-off block, so the disparity must have changed before both.
+    first = len(lane)
+    hunt = start + 3 * OFF_BLOCK
+    flips.append(first + 2 * OFF_BLOCK + 250)
+    cut = next((i for i in range(hunt + 100, hunt + 450)
+                if running[i] != running[hunt] and running[i + 1] != running[hunt]), None)
+    if cut is None:
+        raise ValueError("no place to end the hunt after a change of disparity")
+    flips.append(first + cut - start)
+    end = cut + 1 + 3 * OFF_BLOCK
+    flips.append(first + cut + 1 - start + 2 * OFF_BLOCK + 250)
+    lane.plain(codes[start:end], symbols[start:end])
+
+    # back to FEC for good
+    start = end + 2 * stream.FEC_MESSAGE
+    if start > len(codes):
+        raise ValueError("content too short")
+    lane.fec(codes[end:start], symbols[end:start])
+
+    for i, flip in enumerate(flips):
+        lane.header[2 + i] = flip
+    return lane
+
+
+def fec_resume(seed=1):
+    """FEC switched off for 3 to 6 plain blocks and on again, four times, with one disparity chain through
+    every symbol, so each hunt drops a whole FEC block. Then a hunt that cfg_fec_en ends early."""
+    while True:
+        codes, symbols = content(hwidth=200, vheight=16, line_symbols=1000, fec=True, scramble=False, seed=seed)
+        try:
+            lane = resume_stream(codes, symbols)
+            parity = [code for code, flags in zip(lane.code, lane.flags) if flags & PARITY]
+            if set(parity) & MARKER_CODES:
+                raise ValueError("a parity symbol takes a marker's code group")
+            check_framing(lane, "fec_resume")
+            check_alignment(lane, [(0, 400)], "fec_resume")
+            return lane
+        except ValueError as problem:
+            print(f"fec_resume: seed {seed} rejected ({problem})")
+            seed += 1
+            if seed > 100:
+                raise
+
+
+# data symbols whose sub-blocks are both neutral, so they set no running disparity
+NEUTRAL_SYMBOLS = (D(11, 2), D(5, 6), D(19, 1), D(26, 5))
+
+
+def relock(seed=1):
+    """FEC on, 256-symbol lines, no scrambling. Where the transmitter starts a block at positive disparity,
+    M0 is a neutral data symbol, and M1 as well in every third such block."""
+    while True:
+        _, symbols = content(hwidth=48, vheight=150, line_symbols=256, fec=True, scramble=False, seed=seed)
+        symbols = list(symbols)
+        codes = []
+        changed = []
+        rd = -1
+        for index in range(len(symbols)):
+            if (index % stream.FEC_MESSAGE == 0 and rd > 0
+                    and not (symbols[index] | symbols[index + 1]) & K_FLAG):
+                for offset in range(2 if len(changed) % 3 == 2 else 1):
+                    symbols[index + offset] = NEUTRAL_SYMBOLS[(len(changed) + offset) % len(NEUTRAL_SYMBOLS)]
+                changed.append(index)
+            code, rd = code8b10b.encode(symbols[index], rd)
+            codes.append(code)
+
+        lane = LaneStream()
+        lane.scrambled = False
+        try:
+            lane.fec(codes, symbols)
+            check_framing(lane, "relock")
+            check_alignment(lane, [(0, 400)], "relock")
+            print(f"relock: {len(changed)} of {len(codes) // stream.FEC_MESSAGE} blocks start with a neutral symbol")
+            return lane
+        except ValueError as problem:
+            print(f"relock: seed {seed} rejected ({problem})")
+            seed += 1
+            if seed > 100:
+                raise
+
+
 def decode_table():
     lines = []
     for rd in (-1, 1):
@@ -603,7 +727,8 @@ def key_bytes():
 
 
 CASES = {"workload": workload, "fec_errors": fec_errors, "latency": latency, "resets": resets,
-         "fec_switch": fec_switch, "align": align, "fifo": fifo, "disparity": disparity, "marker": marker}
+         "fec_switch": fec_switch, "align": align, "fifo": fifo, "disparity": disparity, "marker": marker,
+         "fec_resume": fec_resume, "relock": relock}
 
 
 def main():

@@ -225,11 +225,19 @@ def _mixed_lane_output(built, codes, start, hunt_start):
               receiver._blocks(codes, fec_end, False)]
     result = []
     rd = -1
+    known = False
     lfsr = Lfsr()
-    for piece in pieces:
+    for number, piece in enumerate(pieces):
+        # the lock and the hunt leave the running disparity unknown
+        if number == 1:
+            known = False
         for indices, block, events, _ in piece:
             for offset, (index, code) in enumerate(zip(indices, block)):
-                data, is_k, code_error, disparity_error, rd = code8b10b.decode(code, rd)
+                data, is_k, code_error, disparity_error, rd_next = code8b10b.decode(code, rd)
+                if not known and disparity_error:
+                    data, is_k, code_error, disparity_error, rd_next = code8b10b.decode(code, -rd)
+                known = known or code8b10b.sets_disparity(code)
+                rd = rd_next
                 symbol = data | (0x100 if is_k else 0)
                 if code_error:
                     lfsr.key()
