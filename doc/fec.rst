@@ -94,9 +94,9 @@ State       Entered                                             Left
 start       desk low or core reset                              desk high; hunting when fec_en is set,
                                                                 counting from 0 otherwise
 hunting     start with fec_en set, or the end of an FEC-off     a symbol equal to PM in its RD- form
-            block with fec_en set                               (0x33C)
+            block with fec_en set                               (0x33C), or fec_en seen low
 skipping    PM found while hunting                              after the eight parity symbols that follow
-                                                                it; counting from 0
+                                                                it, or fec_en seen low; counting from 0
 counting    desk high with fec_en clear, the end of a skip, or  the last symbol of the block (count 507)
             the end of a block unless a hunt follows
 ==========  ==================================================  ===========================================
@@ -106,8 +106,9 @@ start state then takes fec_en as usual. fec_en is taken into use when count 507 
 cycle of the start, hunting and skipping states. At the end of a block the new value decides what
 follows. FEC on to on starts the next block at once, on to off starts a 508-symbol block with the next
 symbol, off to on starts a hunt, and off to off starts the next 508-symbol block. The parity skip after
-a PM counts as part of the hunt, so fec_en falling during it ends the search and the next symbol starts
-an FEC-off block.
+a PM counts as part of the hunt, so fec_en falling during it ends the search. The symbol taken in the
+cycle in which fec_en is first seen low is dropped with the hunt, and the one after it is count 0 of an
+FEC-off block.
 
 A block that starts after the hunting or skipping state is marked, and the scheduler passes the mark to
 out_resumed of the block's first output symbol. The decode stage takes the running disparity as unknown

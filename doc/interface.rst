@@ -59,7 +59,8 @@ depends combinationally on pix_ready. The rate at which entries become valid is 
 (:doc:`top`), so pix_ready held at 1 gives the stream's pixel rate and pix_ready held at 0 fills the
 pixel FIFO. Each line takes Htotal pixel times at the port, two fewer after a line that left late
 against the received lines (a pacer slower than the source, for example by an Mvid rounded down), and
-the first line after vertical blanking leaves at the stream rate. While the FIFO holds entries of a line and the pacer has the credits for them,
+the first line after a vertical blanking of at least the minimum given in :doc:`top` (M/N pacer) leaves
+at the stream rate. While the FIFO holds entries of a line and the pacer has the credits for them,
 pix_valid is 1 in every cycle with pix_ready at 1, so one entry is transferred per cycle.
 
 The pixel FIFO holds 512 entries. When an entry from the unpacker finds it full, that entry and every
@@ -83,6 +84,10 @@ Case                                                Access phase (apb_pready las
 mapped register, after at least one idle cycle      4 cycles                        apb_pslverr = 0, data as the table below
 mapped register, setup phase right after a          5 cycles                        as above
 completed register access
+mapped register, setup phase in the first apb_clk   5 cycles                        as above
+cycle after apb_rst_n rises
+mapped register, setup phase in the last cycle of   5 or 6 cycles                   as above
+the APB reset
 unmapped address                                    1 cycle                         apb_pslverr = 1, apb_prdata = 0, nothing changes
 core domain in reset                                1 cycle                         apb_pslverr = 1, apb_prdata = 0, nothing changes
 write to a read-only register                       4 or 5 cycles                   ignored, apb_pslverr = 0
@@ -92,9 +97,13 @@ core reset asserted after the request is answered   at most as a register access
 and before the transfer completes                                                   apb_pslverr = 1 with apb_prdata = 0
 ==================================================  ==============================  ===========================
 
-The APB slave sees the core reset through its own two-flop synchronizer of the core_rst_n port. A
-transfer whose setup phase is the first apb_clk cycle after core_rst_n rises is refused, and one that
-starts in the second cycle or later reaches the registers. Bits [1:0] of apb_paddr are ignored, and
+The APB slave sees the core reset through its own two-flop synchronizer of the core_rst_n port. The
+first apb_clk cycle after core_rst_n rises is the cycle that begins at the first apb_clk edge after the
+rise. A transfer whose setup phase is that cycle is refused, and one that starts in the second cycle or
+later reaches the registers. The refusal holds for a core reset of at least two apb_clk periods. A
+shorter pulse may go unseen by the slave, which then serves the transfer, since the core domain is
+already out of reset when the request reaches it. It may also reach the slave a cycle late, which then
+refuses a write that the registers have already taken. Bits [1:0] of apb_paddr are ignored, and
 addresses with bits [11:8] not zero are unmapped. A register access right after a refused transfer takes
 4 cycles.
 
@@ -110,9 +119,10 @@ Offset  Name                Access  Fields                                      
 0x000   ID                  RO      [31:0] identification                                       0x44505831
 0x004   CTRL                RW      [1:0] lane count (0: 1 lane, 1: 2 lanes, 2 or 3:           0x00000022
                                     4 lanes), [4] fec_en, [5] scramble_en
-0x008   STATUS              RO      [3:0] aligned per lane, [4] deskew locked, [5] msa_valid,   0
-                                    [6] format_error, [7] pixel_overflow, [11:8] fifo fault
-                                    per lane
+0x008   STATUS              RO      [3:0] aligned per lane, active or not, [4] deskew locked,   0
+                                    [5] msa_valid, [6] format_error, [7] pixel_overflow,
+                                    [11:8] fifo fault per lane, 0 for a lane at or above the
+                                    lane count
 0x00C   IRQ_STATUS          RW1C    [0] deskew lock lost, [1] FEC uncorrectable, [2]            0
                                     disparity or code error, [3] pixel FIFO overflow, [4] new
                                     MSA, [5] format error
@@ -139,8 +149,8 @@ RO/WC counters are cleared by a write of any value. STATUS.pixel_overflow is sti
 write of 1 to IRQ_STATUS bit 3. The fifo fault bits show the lanes' fifo_fault as the deskew controller
 registers it.
 
-irq is the OR of IRQ_STATUS and IRQ_MASK bit by bit, passed into the APB domain by a two-flop
-synchronizer and driven from a flop. It is 0 during an APB reset and until the synchronizer passes the
+irq is 1 while any IRQ_STATUS bit is 1 with its IRQ_MASK bit set. It is passed into the APB domain by a
+two-flop synchronizer and driven from a flop. It is 0 during an APB reset and until the synchronizer passes the
 core value after it.
 
 Requests that meet on one register in the same core cycle:
@@ -235,7 +245,7 @@ core_rst_n      decode, deskew, top pipeline, pixel FIFO and registers    deskew
                 synchronizers and stop writing, so both pointers restart  whose setup phase is the first apb_clk cycle
                 at zero; APB transfers are refused with apb_pslverr = 1   is still refused, later ones are served
 apb_rst_n       APB slave and irq cleared; apb_pready 0; configuration,   an access whose setup phase is the first cycle
-                counters and status keep their values                     after release is served normally
+                counters and status keep their values                     after release is served, in 5 access cycles
 ==============  ========================================================  ===============================================
 
 No port accepts a transfer while the logic behind it is in reset: releases are ignored by a partition

@@ -131,8 +131,9 @@ fifo_marker      not flushing, and with the registered cfg_deskewed low, not emp
                  head. With it high, the pop register holds a marker that the FEC path takes as a message
                  symbol (:doc:`fec`), so the flag rises two cycles after the input flop samples the release
 fifo_fault       set by the synchronized link reset, a release into an empty FIFO, a write into a full FIFO
-                 or a relock. Cleared in the cycle after the registered cfg_deskewed rises, unless a cause
-                 arrives in that cycle. 0 after a core reset
+                 or a relock. When the input flop samples cfg_deskewed = 1 at core_clk edge n, fifo_fault
+                 is 0 from edge n + 1 on, unless a cause arrives in the cycle that ends at edge n + 1. 0
+                 after a core reset
 ===============  ==========================================================================================
 
 Overflow and relock are link_clk events. Each flips a toggle flop on the write side, and the read side
@@ -167,7 +168,11 @@ total                                                                           
 
 38 symbols are 19 entries. Gray pointers need a power of two, so the FIFO has 32 entries (64 symbols).
 The rest covers a marker held during the deskew search while the other lanes' markers arrive. A lane that
-waits longer than that for the others overflows and sets its fault.
+waits longer than that for the others overflows and sets its fault. Recovery from an overflow needs
+link_clk below half the core clock frequency, because only then does the search drop symbols faster than
+they arrive, so that the FIFO drains before the next lock. At half the core frequency a FIFO that
+overflowed stays full and faults at every lock, and its lane relocks only after its own link reset. At
+the rated 405 MHz every lane recovers by itself.
 
 Resets
 ------

@@ -281,12 +281,17 @@ A pixel FIFO entry holds two pixels, the first in [29:0] and the second in [59:3
 ====  ===================  ========================================================
 Bit   Flag                 Set on
 ====  ===================  ========================================================
-0     frame start          the first entry of the first active line after a line
+0     frame start          the first entry written after the last received line
                            whose VB-ID has bit 0 set
 1     line start           the first entry of a line
 2     line end             the last entry of a line
 3     second pixel valid   every entry but the last of a line with an odd pixel count
 ====  ===================  ========================================================
+
+Lines dropped between a line with VB-ID bit 0 set and the next entry do not move frame start. When the
+lock is lost after such a line and the relock lands inside the frame, the first line after the relock
+carries it. When the frame's first active line emits no entry (no MSA yet, an unsupported format, a
+damaged BE or a cut line), it goes to the next line that emits one.
 
 The pacer reference adds Mvid to an accumulator on every released symbol time and takes one credit for
 each Nvid, at most two in one cycle. In the model's cycle the credits are added first and the phase

@@ -175,9 +175,12 @@ holds.
 Each new entry waits in a hold register until the next entry is formed or the line ends, because only
 then is it known whether it carries the line end flag. An entry whose pixels complete the line is
 written in the next cycle. When a line end and a new entry arrive in the same cycle, the flag goes to
-the new entry. Line start marks the first entry after BE, and frame start marks the first entry of the
-first line after a line whose VB-ID bit 0 was 1. From a data symbol on sym_data, a pixel reaches the
-hold register four cycles later at the earliest.
+the new entry. Line start marks the first entry after BE, and frame start marks the first entry
+written after the last received line whose VB-ID bit 0 was 1. So when the lock is lost after such a line
+and the relock lands inside the frame, the first line after the relock carries frame start, and when the
+frame's first active line emits no entry (no MSA yet, an unsupported format, a damaged BE or a cut line),
+the flag goes to the next line that emits one. From a data symbol on sym_data, a pixel reaches the hold
+register four cycles later at the earliest.
 
 MSA parser
 ----------
@@ -263,8 +266,8 @@ BLANK    Each credit counts one blank position, at most two per cycle. After the
 
 Each line therefore takes Htotal pixel times, its active part at the stream rate and its blanking
 counted out. The line stays tied to the received lines because the source also sends one line every
-Htotal pixel times. Lines of vertical blanking bring no entries, so the pacer is IDLE in them and the
-next frame starts from zero credits.
+Htotal pixel times. Lines of vertical blanking bring no entries, so after a vertical blanking of at
+least the minimum derived below the pacer is IDLE and the next frame starts from zero credits.
 
 The time from a BE's release to its line's first entry at the head is not the same for every line. The
 partitions hand on whole 508-symbol blocks at one symbol a cycle (:doc:`fec`), so with r releases a cycle
@@ -280,6 +283,16 @@ symbol times takes 508 / r - 508 cycles, the whole spread, so the first line of 
 after its BE than any later line's entry arrives. Every later line then starts at the end of BLANK, with
 its entries waiting. The fill length is 0 after a core reset until the first window ends, and 508 after
 a window in which the link was stopped, because FILL only counts released symbol times.
+
+A frame's first line thus starts up to the spread plus the fill length after its BE, 2 x 508 (1 - r)
+symbol times, while the next frame's first entry can reach the head almost at once. The vertical
+blanking must cover the difference, about 1,017 - 1,008 r symbol times once the pipeline's few cycles
+are added, so that the last line's BLANK has ended and the pacer is IDLE when the next frame's first
+entry waits. This minimum vertical blanking is 863 symbol times at RBR, 761 at HBR, 504 at HBR2 and 247
+at HBR3. Every video format's vertical blanking is far longer, since it spans at least three lines. With
+a shorter one the first line starts without FILL and can run out of entries where its data crosses into
+the next 508-symbol block. The pacer then falls to IDLE and restarts the line through FILL, so the line
+leaves late but no data is lost.
 
 However long the blanking, the FIFO holds only the entries that arrive between a line's first entry and
 its start, and those that the link delivers ahead of the stream rate within a line, which is one transfer
@@ -409,16 +422,7 @@ low, a core reset included, because the acknowledge falls only with the synchron
 A transfer starts in its setup phase. The first transfer after an APB reset may also start in its
 access phase, so that one whose setup phase fell in the last cycle of the reset is still served.
 Addresses with bits [11:8] not zero, or outside the map, are refused without a handshake, and bits [1:0]
-are ignored.
-
-==================================================  ===========================================
-Transfer                                            Access phase cycles (apb_pready in the last)
-==================================================  ===========================================
-refused: unmapped address or core in reset          1
-register access, after at least one idle cycle      4
-register access whose setup phase directly          5
-follows the completion of the previous transfer
-==================================================  ===========================================
+are ignored. The access phase of each kind of transfer is given in :doc:`interface` (APB).
 
 These counts hold for any phase between the clocks, because the core domain answers within four
 core_clk cycles, well inside one apb_clk cycle. A write takes effect in core_clk about three core cycles
@@ -471,8 +475,8 @@ core_rst_n      Deskew in SEARCH and every receiver in HUNT.     A transfer whos
                 counters at their reset values and the MSA       apb_prdata = 0. From the second cycle on,
                 invalid. Transfers are refused.                  transfers reach the registers.
 apb_rst_n       APB slave cleared, apb_pready, apb_pslverr,      A transfer whose setup phase is the first
-                apb_prdata and irq 0. The core domain keeps      cycle after apb_rst_n rises is served
-                running, and pixels keep flowing.                normally.
+                apb_prdata and irq 0. The core domain keeps      cycle after apb_rst_n rises is served, in 5
+                running, and pixels keep flowing.                access cycles.
 link_rst_n i    Lane i's fifo_fault rises, so the deskew drops   The deskew relocks at the first marker
 (active lane)   lock (IRQ_STATUS bit 0) and the line in          that all active lanes show after the lane
                 progress ends. STATUS shows the fault.           realigns, and the fault clears then.
@@ -480,8 +484,12 @@ link_rst_n i    Ignored.                                         Ignored.
 (inactive)
 ==============  ===============================================  ===========================================
 
-The slave synchronizes the core_rst_n port itself rather than the core domain's synchronized copy, so the
-first transfer after a core reset has the outcome given above whatever the phase between the clocks.
+The first apb_clk cycle after a reset rises is the cycle that begins at the first apb_clk edge after the
+rise. The slave synchronizes the core_rst_n port itself rather than the core domain's synchronized copy,
+so the first transfer after a core reset of at least two apb_clk periods has the outcome given above
+whatever the phase between the clocks. A shorter pulse may go unseen by the slave, which then serves
+the transfer, since the core domain is already out of reset when the request reaches it. It may also
+reach the slave a cycle late, which then refuses a write that the registers have already taken.
 
 A core reset short enough that the slave never sees it can still meet a pending request. The core domain
 then answers a request that was raised before its reset and not yet answered with an error, and performs
