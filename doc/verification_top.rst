@@ -4,7 +4,7 @@ Top-level verification
 The top testbench ``tb/top/dprx_tb.sv`` drives the four PHY lanes, the pixel port and the APB port of
 ``dprx`` and checks every pixel entry against the reference model. The design stands once, as ``dut``,
 with its default parameters, and the lane partitions are simulated as their RTL. The bench sees the
-design only at its ports. Each run reads one case (the review run four in turn), written by
+design only at its ports. Each run reads one case (the review run its cases in turn), written by
 ``tests/cases/top_generate.py`` with the stream builder and the receiver of ``model/``, and ends with
 ``BENCH PASS`` or with ``BENCH FAIL`` and the reason. The runs are the ``plusargs`` entries of
 ``designs/dprx.json``, and ``signoff run signoff/dprx.toml --only design,bench`` builds the bench with
@@ -133,8 +133,8 @@ errors         link clocks at twice the core period; 4 lanes, FEC    every entry
                width, then that frame with a clean MSA; 66,048 code
                groups of all ones on every lane; a retrain and a
                lock on an SR of positive disparity
-review         the four review cases below in turn, each from its    each case as its table gives; a case that fails     \-
-               own reset of every domain and its own case file       ends there and the next one starts, and the run
+review         the review cases below in turn, each from its own     each case as its table gives; a case that fails     \-
+               reset of every domain and its own case file           ends there and the next one starts, and the run
                                                                      fails if any case failed
 =============  ====================================================  ==================================================  ===============================
 
@@ -208,7 +208,7 @@ Review cases
 The cases that came out of the design review (:doc:`design_review`), the later cases that probe the
 deskew and the marker logic, and three on the pixel output share the run ``review``, because the bench
 holds at most twelve runs. Each case reads its own case file and can also run alone with ``+test=NAME``.
-All run at HBR3 with four lanes, and all but pm_hunt with FEC off.
+All run at HBR3 with four lanes, and all but pm_hunt and neutral_lock with FEC off.
 
 ============  ==================================================  ==========================================================
 Case          Drives                                              Checks
@@ -262,6 +262,12 @@ lag           8 bpc, Hwidth 96, Htotal 200, 397 symbol times a    every entry up
               active lines)                                       start no later after its BE than the latency limit
                                                                   allows, the limit reached, and the last 40 line starts
                                                                   within a transfer unit and two corrections
+neutral_lock  FEC on, scrambled, 8 bpc, two active lines after    every entry; DISPARITY_ERRORS and the other counters 0 on
+              idle blanking with markers 127 symbols apart, so    every lane; IRQ_STATUS new MSA alone, without the line
+              that every lock point meets the second PM first;    error bit; STATUS and MSA registers
+              the block after it opens on every lane with two
+              code groups neutral in both sub-blocks while the
+              transmitter's disparity is positive
 ============  ==================================================  ==========================================================
 
 In pm_hunt the generator checks that every lock point in the lead meets the damaged PM first, that no
@@ -316,6 +322,13 @@ run, outside the pacing bounds). The sign-off mutant in that block (rtl/top/dprx
 of ``start_left`` alone) survives it: ``start_left`` registers a departure, which cannot happen while
 the core reset holds the output stage, so the flop is 0 from the second cycle of any reset, as its
 reset would make it, and the mutant changes no port by this reasoning.
+
+In neutral_lock the running disparity is unknown after the lock, and on every lane the block after the
+hunt opens with D13.1 and D26.1, which leave it unknown. The third symbol, D27.0, is sent in its RD+
+form. A decoder that took a neutral symbol as setting the disparity would check D27.0 against the
+negative disparity of its reset and count a disparity error on each lane, which sets IRQ_STATUS bit 2.
+The generator checks this condition on every lane with the model. The error falls in the idle
+blanking before the first frame, so no entry changes and the case rests on the counters and IRQ_STATUS.
 
 A lock loss drops the blocks that the lanes' FEC path still holds, about two of them, so every link reset
 in these cases comes at least two blocks after the last active line. A part with a link reset has 15

@@ -1324,6 +1324,12 @@ module dprx_tb;
     $display("bf_disparity: enhanced framing with lane 2's sequences first in their pair and their second BF in RD+, lock never lost, every entry in order");
   endtask
 
+  // neutral_lock
+  task automatic test_neutral_lock();
+    run_stream();
+    $display("neutral_lock: FEC on, every lane's first symbol after the lock neutral with the transmitter at RD+; no disparity error counted");
+  endtask
+
   
   // full_rate
   // pix_ready is low from the first transfer of line 1 for 450 cycles, which fills the FIFO and piles up
@@ -1545,8 +1551,8 @@ module dprx_tb;
   endtask
 
   // review cases, one run
-  string review_cases [10] = '{"blanking", "block_skew", "enhanced", "overflow", "pm_hunt", "slip_relock", "bf_disparity",
-                                "full_rate", "rounding", "lag"};
+  string review_cases [11] = '{"blanking", "block_skew", "enhanced", "overflow", "pm_hunt", "slip_relock", "bf_disparity",
+                                "full_rate", "rounding", "lag", "neutral_lock"};
 
   task automatic clear_case();
     stream_on = 1'b0;
@@ -1587,6 +1593,7 @@ module dprx_tb;
       "pm_hunt": test_pm_hunt();
       "slip_relock": test_slip_relock();
       "bf_disparity": test_bf_disparity();
+      "neutral_lock": test_neutral_lock();
       "full_rate": test_full_rate();
       "rounding": test_rounding();
       "lag": test_lag();
@@ -1666,6 +1673,7 @@ module dprx_tb;
         "pm_hunt": test_pm_hunt();
         "slip_relock": test_slip_relock();
         "bf_disparity": test_bf_disparity();
+        "neutral_lock": test_neutral_lock();
         "full_rate": test_full_rate();
         "rounding": test_rounding();
         "lag": test_lag();

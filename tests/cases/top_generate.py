@@ -795,6 +795,50 @@ def bf_disparity():
     case.register(REG_STATUS, STATUS_ALIGNED | STATUS_LOCKED | STATUS_MSA_VALID)
     case.register(REG_IRQ_STATUS, IRQ_NEW_MSA, mask=~IRQ_LINE_ERROR & 0xFFFFFFFF)
     case.msa_registers(built.configs[-1])
+    return case
+
+
+def _stuck_disparity_error(codes, lane_symbols):
+    """Code index of the disparity error that a decoder would count if the first symbol after the lock
+    made its running disparity known, or None."""
+    if code8b10b.sets_disparity(codes[lane_symbols[0].index]):
+        return None
+    for symbol in lane_symbols:
+        code = codes[symbol.index]
+        if code8b10b.sets_disparity(code):
+            return symbol.index if code8b10b.decode(code, -1)[3] else None
+    return None
+
+
+def neutral_lock():
+    # Markers 127 symbols apart put every lock point in the idle blanking ahead of the second PM. The
+    # block after it opens on every lane with code groups neutral in both sub-blocks while the
+    # transmitter is at RD+.
+    line = dict(lanes=4, bpc=8, hwidth=48, tu_data=48, frames=1, **TIMING_B)
+    part = config(vheight=2, vblank_lines=2, idle_symbols=8 * 127, idle_interval=127, lead_lines=2, seed=221, **line)
+    built = expect(compose([part], fec=True), lock_markers=(4, 5, 6, 7))
+    first = {receiver.lane_output(built.codes[1], built.code_index(built.markers[lock]), True, True).symbols[0].index
+             for lock in (4, 5, 6, 7)}
+    if len(first) != 1:
+        raise ValueError("neutral_lock: the lock points meet different PMs first")
+    for lane in range(4):
+        if _stuck_disparity_error(built.codes[lane], built.lane_outputs[lane]) is None:
+            raise ValueError(f"neutral_lock: lane {lane} does not open on a neutral code group at RD+")
+
+    case = Case("neutral_lock", seed=221)
+    case.ctrl = ctrl_value(4, True, True)
+    case.add(built, (4, 9, 16, 1), (0, 2, 1, 3))
+    for lane in range(4):
+        values = events_after(built.lane_outputs[lane], 0)
+        if any(values.values()):
+            raise ValueError(f"neutral_lock: the model counts an error on lane {lane}")
+        counters(case, lane, values)
+    case.register(REG_STATUS, STATUS_ALIGNED | STATUS_LOCKED | STATUS_MSA_VALID)
+    case.register(REG_IRQ_STATUS, IRQ_NEW_MSA)
+    case.msa_registers(built.configs[0])
+    return case
+
+
 def full_rate():
     part = config(lanes=4, bpc=6, hwidth=3600, vheight=2, vblank_lines=1, frames=1, tu_data=64, line_symbols=2100,
                   htotal=3675, mvid=0xE000, nvid=0x8000, idle_symbols=512, idle_interval=64, lead_lines=2, seed=181,
@@ -871,7 +915,7 @@ CASES = {"workload": workload, "saturate": saturate, "lanes": lanes, "formats": 
          "ready": ready, "resets": resets, "apb": apb, "fec_switch": fec_switch, "skew": skew, "errors": errors,
          "blanking": blanking, "block_skew": block_skew, "enhanced": enhanced, "overflow": overflow,
          "pm_hunt": pm_hunt, "slip_relock": slip_relock, "bf_disparity": bf_disparity,
-         "full_rate": full_rate, "rounding": rounding, "lag": lag}
+         "full_rate": full_rate, "rounding": rounding, "lag": lag, "neutral_lock": neutral_lock}
 
 
 def main(names):
