@@ -387,10 +387,11 @@ $(addprefix ci-,$(CI_STEPS)): ci-%:
 # The partition is built and handed off first (with the updated copy of the kit, which both ECOs
 # read). Then its sign-off run, its ECO under the kit update and the top's build on the routed
 # partition's views run side by side; the top's sign-off run and its ECO follow the top's build, the
-# ECO also the partition's; the project's own checks come last. At most SIGNOFF_JOBS steps run at a
+# ECO also the partition's, and each top run also follows the partition's run of the same GDS; the
+# project's own checks come last. At most SIGNOFF_JOBS steps run at a
 # time. Each build step is a make of its own that builds one target at a time (-j1), and no two
 # steps that can run together build the same file. No build step reads a sign-off run's output, so
-# the order does not change a result. A failing step does not stop the others, and the target fails
+# the order does not change a build. A failing step does not stop the others, and the target fails
 # at the end if any did. Each step writes its log to build/signoff_steps/logs.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_JOBS ?= 3
@@ -418,9 +419,12 @@ so_own-checks = $(SIGNOFF_BUILD) LANE_VIEW_SOURCE=routed check-floorplan check-s
 
 signoff-step-signoff-lane signoff-step-lane-eco-build signoff-step-top-build: signoff-step-lane-build
 signoff-step-lane-eco-check signoff-step-signoff-lane-eco: signoff-step-lane-eco-build
-signoff-step-signoff-top: signoff-step-top-build
+# The top's levels check reads the partition's own sign-off report of the same GDS, so each top run
+# waits for that run.
+signoff-step-signoff-top: signoff-step-top-build signoff-step-signoff-lane
 signoff-step-top-eco-build: signoff-step-top-build signoff-step-lane-eco-build
 signoff-step-top-eco-check signoff-step-signoff-top-eco: signoff-step-top-eco-build
+signoff-step-signoff-top-eco: signoff-step-signoff-lane-eco
 signoff-step-own-checks: $(addprefix signoff-step-,$(filter-out own-checks,$(SIGNOFF_STEPS)))
 
 .PHONY: signoff signoff-steps $(addprefix signoff-step-,$(SIGNOFF_STEPS))

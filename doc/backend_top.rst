@@ -27,7 +27,9 @@ Target              Script                               Result
 The stages run on a fixed thread count (``TOP_BACKEND_THREADS``, 4), the detailed route on 14
 (``TOP_ROUTE_THREADS``). ``make signoff`` builds the partition and its hand-off views first, then
 the top on those views beside the partition's sign-off run and its ECO, each placement at 8 threads
-as in the recorded runs; the top's sign-off run and its ECO follow the top's build.
+as in the recorded runs; the top's sign-off run and its ECO follow the top's build. Each top run also
+waits for the partition's sign-off run of the same GDS (dprx_lane before dprx, dprx_lane_eco before
+dprx_eco), because the top's levels check reads that run's report.
 
 Clock tree
 ----------

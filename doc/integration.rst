@@ -4,7 +4,7 @@ Integration notes
 The block is placed in the SoC as one hard macro, the top ``dprx``. It contains four copies of the
 hardened partition ``dprx_lane`` in a row along its south edge, where the PHY abuts, and the pixel
 port on its north edge faces the scaler. The SoC carries two such blocks. Figures below are read from
-the hand-off views of run 022, ``make signoff`` from a clean checkout of commit 0ecec5f, and from the
+the hand-off views of run 023, ``make signoff`` from a clean checkout of commit ceec0fb, and from the
 locked limits, and each names its source. The top's views come from its routed and repaired top, the
 repair stage's database on the top's route.
 
@@ -52,7 +52,7 @@ Outline and pins
 ----------------
 
 The top is 312.768 um wide and 104.760 um high, and the partition 66.096 um by 89.370 um
-(dprx.lef and dprx_lane.lef of run 022). The top is placed in R0. A FinFET
+(dprx.lef and dprx_lane.lef of run 023). The top is placed in R0. A FinFET
 block cannot take a quarter turn against the fins of the rest of the die, and a copy mirrored about
 the y axis has not been checked for pins on the SoC's tracks.
 
@@ -60,7 +60,7 @@ The SoC routes no signal across the block. M2 to M7 carry the block's own signal
 the partitions), and M8 and M9 its power grid up to the bumps.
 
 =====  =====  ==============================================================================
-Edge   Layer  Ports (top, dprx.lef of run 022)
+Edge   Layer  Ports (top, dprx.lef of run 023)
 =====  =====  ==============================================================================
 south  M5     link_clk\ *i*, link_data\ *i* and link_rst_n\ *i* under partition *i*. link_clk0
               to link_clk3 at x = 33.948, 111.708, 189.468 and 267.228 um, each lane's 20
@@ -73,13 +73,13 @@ west   M4     APB and irq from y = 104.076 um (apb_clk) down to 92.124 um (irq),
 =====  =====  ==============================================================================
 
 The partition has its signal pins on M5, link_clk, link_data and link_rst_n on its south edge and the
-core side on its north edge, and its M6 straps as the VDD and VSS pins (dprx_lane.lef, run 022).
+core side on its north edge, and its M6 straps as the VDD and VSS pins (dprx_lane.lef, run 023).
 
 Power
 -----
 
 The top's supply pins are its M9 straps, 39 for VDD and 39 for VSS, 2.0 um wide, alternating at a
-4 um pitch over the whole height (dprx.lef of run 022). They are fed from bumps with 16 um pads on a
+4 um pitch over the whole height (dprx.lef of run 023). They are fed from bumps with 16 um pads on a
 24 um pitch, centred on the die in four rows at one eighth, three eighths, five eighths and seven
 eighths of the height, the rails alternating along each row and between the rows. The top's sign-off
 takes its supply along the M9 straps under those pads, at the points listed under ``[power]`` in
@@ -111,12 +111,12 @@ count from that pin. The specification limits core_clk insertion to 595 ps to ev
 levels, with at most 100 ps of skew across the hierarchy.
 
 The partition's share counts from its own core_clk pin. In dprx_lane_WC.lib its clock tree arcs run
-from 167.0 to 208.2 ps (rising; 107.1 to 131.8 ps in dprx_lane_BC.lib), and
-dprx_lane_insertion.txt gives the mean late arrival at its registers, 203.3 ps. Its link_clk tree
-runs from 134.8 to 165.5 ps (85.4 to 105.7 ps at BC). The top's core_clk latency, from its pin to
+from 166.0 to 205.6 ps (rising; 106.3 to 131.7 ps in dprx_lane_BC.lib), and
+dprx_lane_insertion.txt gives the mean late arrival at its registers, 203.2 ps. Its link_clk tree
+runs from 133.3 to 165.0 ps (83.8 to 105.5 ps at BC). The top's core_clk latency, from its pin to
 the partitions' pins and to its own registers, is carried by the min_clock_tree_path and
-max_clock_tree_path arcs of core_clk: 298.6 and 405.0 ps rising in dprx_WC.lib, 201.9 and 281.7 ps
-in dprx_BC.lib (all of run 022's views). The insertion and skew over both levels, read on the two
+max_clock_tree_path arcs of core_clk: 259.8 and 384.8 ps rising in dprx_WC.lib, 178.9 and 260.8 ps
+in dprx_BC.lib (all of run 023's views). The insertion and skew over both levels, read on the two
 levels' netlists and SPEF, are reported by ``make check-flat-timing``: on run 022's build every
 core_clk flop of both levels is reached 367.1 to 435.5 ps after the pin at SS (68.4 ps of skew) and 211.4 to 256.8 ps at FF
 (45.4 ps). Under the kit update, after both ECOs, the ranges are 376.6 to 442.7 ps at SS (66.1 ps)
@@ -205,8 +205,8 @@ on each hand-off SDC as soon as it is written. It fails when any of the followin
 
 The last point covers the port delays, the uncertainty, the derates, the case analysis and every
 exception, since each of them moves some slack. The partition's two files pass with 208 commands
-each and the same 5,166 figures as the flow SDC, and the top's two files with 888 commands, 6
-clocks and 5,846 figures each equal to the flow SDC's (both on run 022's databases).
+each and the same 5,173 figures as the flow SDC, and the top's two files with 888 commands, 6
+clocks and 5,843 figures each equal to the flow SDC's (both on run 023's databases).
 
 Given by hand the partition's flow SDC under a "generated by" first line, and a resolved file whose
 fifo_release budget was changed from 613.21 to 600 ps, the check fails::
