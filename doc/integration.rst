@@ -89,9 +89,9 @@ The specification allows 2% of static drop per rail inside the block, counted fr
 the drop in the bumps and the package is not part of it. The drops of the two levels add, and the
 limits share the 2% out as 0.6% inside a partition (``signoff/dprx_lane.limits.toml``) and 1.4% in
 the top's own grid (``signoff/dprx.limits.toml``). Each SRAM macro is counted at 1.5 mW. At sign-off
-in run 022 the partition drops 0.38% (2.67 mV) at 18.06 mW, and the top's grid 1.15% on VDD and 1.12%
+in run 023 the partition drops 0.38% (2.67 mV) at 18.14 mW, and the top's grid 1.15% on VDD and 1.12%
 on VSS, worst at the east bank's and the third bank's macros, with each partition counted at its own
-18.06 mW and 105.0 mW for the block. These are estimates, because they rest on that macro power.
+18.14 mW and 105.3 mW for the block. These are estimates, because they rest on that macro power.
 
 Clocks
 ------
@@ -117,11 +117,11 @@ runs from 133.3 to 165.0 ps (83.8 to 105.5 ps at BC). The top's core_clk latency
 the partitions' pins and to its own registers, is carried by the min_clock_tree_path and
 max_clock_tree_path arcs of core_clk: 259.8 and 384.8 ps rising in dprx_WC.lib, 178.9 and 260.8 ps
 in dprx_BC.lib (all of run 023's views). The insertion and skew over both levels, read on the two
-levels' netlists and SPEF, are reported by ``make check-flat-timing``: on run 022's build every
-core_clk flop of both levels is reached 367.1 to 435.5 ps after the pin at SS (68.4 ps of skew) and 211.4 to 256.8 ps at FF
-(45.4 ps). Under the kit update, after both ECOs, the ranges are 376.6 to 442.7 ps at SS (66.1 ps)
-and 217.6 to 258.5 ps at FF (40.9 ps). The timing models' arcs read lower than the flat figures
-(298.6 ps against 367.1 ps for the earliest flop at SS); the SoC should balance against the flat
+levels' netlists and SPEF, are reported by ``make check-flat-timing``: on run 023's build every
+core_clk flop of both levels is reached 368.7 to 414.5 ps after the pin at SS (45.8 ps of skew) and
+209.3 to 244.5 ps at FF (35.2 ps). Under the kit update, after both ECOs, the ranges are 372.2 to
+421.1 ps at SS (48.9 ps) and 211.6 to 248.9 ps at FF (37.3 ps). The timing models' arcs read lower
+than the flat figures (259.8 ps against 368.7 ps for the earliest flop at SS); the SoC should balance against the flat
 figures, which come from both levels' netlists and extracted wires.
 
 Port budgets

@@ -54,4 +54,14 @@ Run    Level      Stage reached         WNS (ps)  TNS (ps)  Hold      Overflow  
 022    dprx_lane  ECO release sign-off  +84.8     0         +14.1     n/a         0        2,866.9     :doc:`022_clean_signoff`
 022    dprx       release sign-off      +17.9     0         +8.8      0           0        2,044.7     :doc:`022_clean_signoff`
 022    dprx       ECO release sign-off  +8.1      0         +13.7     n/a         0        2,045.5     :doc:`022_clean_signoff`
+023    dprx       sign-off (levels)     +25.3     0         +11.2     0           0        2,038.8     :doc:`023_receiver_mends`
+023    dprx       ECO sign-off, frozen  +10.2     0         +11.7     n/a         0        2,040.6     :doc:`023_receiver_mends`
+023    dprx_lane  sign-off (make)       +6.2      0         +18.1     0           0        2,865.7     :doc:`023_receiver_mends`
+023    dprx_lane  ECO sign-off (make)   +76.9     0         +18.4     n/a         0        2,865.7     :doc:`023_receiver_mends`
+023    dprx       sign-off (make)       +25.3     0         +11.2     0           0        2,038.8     :doc:`023_receiver_mends`
+023    dprx       ECO sign-off (make)   +12.4     0         +11.9     n/a         0        2,040.5     :doc:`023_receiver_mends`
+023    dprx_lane  release sign-off      +6.2      0         +18.1     0           0        2,865.7     :doc:`023_receiver_mends`
+023    dprx_lane  ECO release sign-off  +76.9     0         +18.4     n/a         0        2,865.7     :doc:`023_receiver_mends`
+023    dprx       release sign-off      +25.3     0         +11.2     0           0        2,038.8     :doc:`023_receiver_mends`
+023    dprx       ECO release sign-off  +12.4     0         +11.9     n/a         0        2,040.5     :doc:`023_receiver_mends`
 =====  =========  ====================  ========  ========  ========  ==========  =======  ==========  ======================
