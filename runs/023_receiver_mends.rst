@@ -1,5 +1,5 @@
 Run 023: both levels rebuilt with the receiver mends, and make signoff
-=====================================================================
+======================================================================
 
 Three defects of release 1.0 were mended in the RTL (commit 0c54afa). The partition's 8b/10b decoder
 checked the first symbols after an FEC hunt against the disparity it had before the hunt, and took a
