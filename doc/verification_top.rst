@@ -65,8 +65,13 @@ that an entry matches one place in the list only.
 
 Injected errors never change the expected entries. The generator checks that corrected codewords give
 back the sent pixels and that uncorrectable ones lie in blanking, so a wrong correction or a missed
-one shows as a pixel or counter mismatch. MSA timing fields carry values with many bits set, so that
-every MSA register bit is seen at 0 and at 1.
+one shows as a pixel or counter mismatch. MSA timing fields carry values with many bits set. By the
+register records of the top case files, every bit of the MSA registers is seen at 0 and every bit of
+MSA_MVID at 1 (review case wide_mn), but these bits are never seen at 1: MSA_NVID bits 10, 12, 14, 18,
+20 and 22; MSA_HTOTAL bits 0, 11 and 13 to 15; MSA_VTOTAL and MSA_VHEIGHT bits 7 to 15; MSA_HSTART
+bits 10 to 15; MSA_VSTART bits 9 to 15; MSA_HSYNC and MSA_VSYNC bits 7 to 14; MSA_HWIDTH bits 0 to 3
+and 12 to 15; MSA_MISC bits 0 to 4, 6 and 7 (MISC0). A fault that holds one of these bits at 0 on its
+way to the register is not caught by a register check.
 
 Runs
 ----
@@ -206,8 +211,9 @@ Review cases
 ~~~~~~~~~~~~
 
 The cases that came out of the design review (:doc:`design_review`), the later cases that probe the
-deskew and the marker logic, and three on the pixel output share the run ``review``, because the bench
-holds at most twelve runs. Each case reads its own case file and can also run alone with ``+test=NAME``.
+deskew and the marker logic, three on the pixel output and one on the range of Mvid and Nvid share
+the run ``review``, because the bench holds at most twelve runs. Each case reads its own case file and
+can also run alone with ``+test=NAME``.
 All run at HBR3 with four lanes, and all but pm_hunt and neutral_lock with FEC off.
 
 ============  ==================================================  ==========================================================
@@ -268,6 +274,10 @@ neutral_lock  FEC on, scrambled, 8 bpc, two active lines after    every entry; D
               the block after it opens on every lane with two
               code groups neutral in both sub-blocks while the
               transmitter's disparity is positive
+wide_mn       the pacing run's two frames with Mvid and Nvid      every entry; the duration of each line and of each
+              near the top of their 24-bit range: Mvid 0xE665FF   blanking against the credits, as in pacing; lock never
+              at Nvid 0xFFFFFF (0.9), then Mvid 0xFFFFFF at       lost; STATUS and MSA registers, MSA_MVID 0xFFFFFF
+              Nvid 0xAAAAAA (1.5); FEC off, 6 bpc
 ============  ==================================================  ==========================================================
 
 In pm_hunt the generator checks that every lock point in the lead meets the damaged PM first, that no
@@ -329,6 +339,11 @@ form. A decoder that took a neutral symbol as setting the disparity would check 
 negative disparity of its reset and count a disparity error on each lane, which sets IRQ_STATUS bit 2.
 The generator checks this condition on every lane with the model. The error falls in the idle
 blanking before the first frame, so no entry changes and the case rests on the counters and IRQ_STATUS.
+
+In wide_mn bit 23 of Mvid and of Nvid is 1 in both MSAs, so the pacer's accumulator and its sums work
+at the full width of the fields. An MSA receiver that dropped bit 23 of Mvid would pace the first frame
+at 0.4 and the second at 0.75 and read MSA_MVID as 0x7FFFFF; with bit 23 of the MSA's byte stage held at
+0 the case fails, as only 960 of its 1,440 entries arrive.
 
 A lock loss drops the blocks that the lanes' FEC path still holds, about two of them, so every link reset
 in these cases comes at least two blocks after the last active line. A part with a link reset has 15

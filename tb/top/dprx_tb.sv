@@ -858,14 +858,23 @@ module dprx_tb;
         duration = entry_cycle[last + 1] - entry_cycle[last];
         low = ((need - 3) / ratio - jitter) / rate;
         high = ((need + 3) / ratio + jitter) / rate + 3.0;
-        $display("pacing: blank after line %0d, %0d positions and the first entry in %0d cycles, credits allow %0.1f to %0.1f",
-                 line, need, duration, low, high);
+        $display("%s: blank after line %0d, %0d positions and the first entry in %0d cycles, credits allow %0.1f to %0.1f",
+                 test_name, line, need, duration, low, high);
         if (duration < low || duration > high)
           fail($sformatf("blanking after line %0d took %0d cycles, outside %0.1f to %0.1f", line, duration, low, high));
         checked++;
       end
     end
-    $display("pacing: %0d line and blanking durations within the credits of M/N", checked);
+    $display("%s: %0d line and blanking durations within the credits of M/N", test_name, checked);
+  endtask
+
+  // wide_mn
+  // The pacing case's rates with Mvid and Nvid near the top of their 24-bit range; the MSA registers at
+  // the end show Mvid 0xFFFFFF.
+  task automatic test_wide_mn();
+    test_pacing();
+    $display("wide_mn: Mvid/Nvid 0x%06h/0x%06h, then 0x%06h/0x%06h", line_mvid[0], line_nvid[0],
+             line_mvid[line_count - 1], line_nvid[line_count - 1]);
   endtask
 
   // ready
@@ -1551,8 +1560,8 @@ module dprx_tb;
   endtask
 
   // review cases, one run
-  string review_cases [11] = '{"blanking", "block_skew", "enhanced", "overflow", "pm_hunt", "slip_relock", "bf_disparity",
-                                "full_rate", "rounding", "lag", "neutral_lock"};
+  string review_cases [12] = '{"blanking", "block_skew", "enhanced", "overflow", "pm_hunt", "slip_relock", "bf_disparity",
+                                "full_rate", "rounding", "lag", "neutral_lock", "wide_mn"};
 
   task automatic clear_case();
     stream_on = 1'b0;
@@ -1597,6 +1606,7 @@ module dprx_tb;
       "full_rate": test_full_rate();
       "rounding": test_rounding();
       "lag": test_lag();
+      "wide_mn": test_wide_mn();
       default: fail("unknown review case");
     endcase
     report_pixels();
@@ -1677,6 +1687,7 @@ module dprx_tb;
         "full_rate": test_full_rate();
         "rounding": test_rounding();
         "lag": test_lag();
+        "wide_mn": test_wide_mn();
         default: fail("unknown test");
       endcase
       report_pixels();

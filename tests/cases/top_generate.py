@@ -30,7 +30,7 @@ STATUS_FORMAT = 1 << 6
 STATUS_OVERFLOW = 1 << 7
 
 
-# sync and porch fields with many bits set, so that every MSA register bit is seen both ways
+# sync and porch fields with many bits set, so that the low bits of the MSA sync and porch registers are seen both ways
 TIMING_A = dict(hstart=0x2A5, hsync_width=0x5C, hsync_polarity=1, vstart=0x0D3, vsync_width=0x1A, vsync_polarity=0,
                 misc1=0xA5)
 TIMING_B = dict(hstart=0x15A, hsync_width=0x23, hsync_polarity=0, vstart=0x12C, vsync_width=0x65, vsync_polarity=1,
@@ -906,6 +906,35 @@ def lag():
     return case
 
 
+# Mvid and Nvid near the top of their 24-bit range, at the rates of the pacing case: 0.9 with Nvid
+# 0xFFFFFF, then 1.5 with Mvid 0xFFFFFF, so that bit 23 of both fields is 1 in the received MSAs and
+# every bit of Mvid is 1 in the one that the MSA registers show at the end.
+WIDE_FIRST = dict(mvid=29491 * 0xFFFFFF // 32768, nvid=0xFFFFFF)
+WIDE_SECOND = dict(mvid=0xFFFFFF, nvid=0xAAAAAA)
+
+
+def wide_mn():
+    parts = [
+        config(lanes=4, bpc=6, hwidth=480, vheight=3, vblank_lines=1, frames=1, tu_data=44, line_symbols=600,
+               htotal=600, idle_symbols=512, idle_interval=64, lead_lines=2, seed=231, **WIDE_FIRST),
+        config(lanes=4, bpc=6, hwidth=480, vheight=3, vblank_lines=2, frames=1, tu_data=64, line_symbols=600,
+               htotal=1000, lead_lines=0, sr_first=0, seed=232, **WIDE_SECOND, **TIMING_B),
+    ]
+    built = expect(compose(parts, fec=False, trail=1200), lock_markers=(4, 5, 6, 7, 8))
+    for config_of in built.configs:
+        if not config_of.mvid >> 23 or not config_of.nvid >> 23:
+            raise ValueError("wide_mn: an MSA has bit 23 of Mvid or Nvid at 0")
+    if built.configs[1].mvid != 0xFFFFFF:
+        raise ValueError("wide_mn: the last MSA's Mvid is not all ones")
+    case = Case("wide_mn", seed=231)
+    case.ctrl = ctrl_value(4, False, True)
+    case.add(built, (7, 12, 3, 18), (0, 2, 1, 0))
+    case.register(REG_STATUS, STATUS_ALIGNED | STATUS_LOCKED | STATUS_MSA_VALID)
+    case.register(REG_IRQ_STATUS, 0, mask=IRQ_LOCK_LOST)
+    case.msa_registers(built.configs[1])
+    return case
+
+
 # the core reset of the lag case: active line and symbol of the first frame at which lane 0 sends it
 LAG_RESET_LINE = 12
 LAG_RESET_SYMBOL = 100
@@ -915,7 +944,8 @@ CASES = {"workload": workload, "saturate": saturate, "lanes": lanes, "formats": 
          "ready": ready, "resets": resets, "apb": apb, "fec_switch": fec_switch, "skew": skew, "errors": errors,
          "blanking": blanking, "block_skew": block_skew, "enhanced": enhanced, "overflow": overflow,
          "pm_hunt": pm_hunt, "slip_relock": slip_relock, "bf_disparity": bf_disparity,
-         "full_rate": full_rate, "rounding": rounding, "lag": lag, "neutral_lock": neutral_lock}
+         "full_rate": full_rate, "rounding": rounding, "lag": lag, "neutral_lock": neutral_lock,
+         "wide_mn": wide_mn}
 
 
 def main(names):

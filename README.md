@@ -88,6 +88,9 @@ Closed:
   `bf_disparity`, `pm_hunt`, `slip_relock`, `full_rate`, `rounding`, `lag` and `neutral_lock`, and a
   second top bench that checks that each bank is read only for its own entries. `pm_hunt` and
   `slip_relock` failed on the RTL and led to two fixes.
+- Mvid and Nvid near the top of their 24-bit range: the top review case `wide_mn` paces two frames
+  with bit 23 of both set and reads MSA_MVID as 0xFFFFFF; it fails when the MSA receiver drops bit 23
+  of Mvid.
 - make redoes a stage when the content of its inputs changes (content stamps under build/stamps), and
   the build is deterministic at its pinned thread counts (run 022 repeated run 021's figures).
 - The hand-off views of both levels: GDS, LEF, Liberty and SPEF per corner, netlist, and the func and
@@ -114,6 +117,10 @@ Open:
   entries); the RTL review cases run 6 and 144 lines.
 - The scan_in[29] pin lies 216 um from its load; its input buffer is the worst slew of the top at SS
   (302 ps against 320 ps).
+- Some MSA register bits are never 1 in a register check of the top bench (in MSA_NVID, MSA_HTOTAL,
+  MSA_VTOTAL, MSA_HSTART, MSA_VSTART, MSA_HSYNC, MSA_VSYNC, MSA_HWIDTH, MSA_VHEIGHT and MISC0 of
+  MSA_MISC; the bits are listed in Top-level verification, Disturbances), so a fault that holds one of
+  them at 0 on its way to the register is not caught by a register check.
 - Timing rests on the pixel FIFO macro's typical-only view, and power and IR are estimates.
 
 ## Layout of the repository
